@@ -11,7 +11,7 @@ THREADS ?= 4
 .PHONY: all test model signoff clean
 all: test
 
-include tools/tools.mk
+-include tools/tools.mk
 -include mk/*.mk
 
 clean:
