@@ -1,0 +1,67 @@
+module fakeregfile_128x64 (
+  input  logic        rclk,
+  input  logic        ren_in,
+  input  logic [6:0]  raddr_in,
+  output logic [63:0] rdata_out,
+  input  logic        wclk,
+  input  logic        wen_in,
+  input  logic [6:0]  waddr_in,
+  input  logic [63:0] wdata_in,
+  input  logic [63:0] wmask_in
+);
+
+  logic [63:0] mem [128];
+
+  logic        fault_on;
+  logic [6:0]  fault_addr;
+  logic [63:0] fault_keep;
+  string       pattern;
+  string       here;
+  int          addr;
+  int          bit_index;
+
+  // planted stuck-at-0 cell
+  initial begin
+    fault_on   = 1'b0;
+    fault_addr = '0;
+    fault_keep = '1;
+    here       = $sformatf("%m");
+    if ($value$plusargs("sram_fault_path=%s", pattern)) begin
+      for (int i = 0; i + pattern.len() <= here.len(); i++) begin
+        if (here.substr(i, i + pattern.len() - 1) == pattern) begin
+          fault_on = 1'b1;
+        end
+      end
+    end
+    if (fault_on) begin
+      if (!$value$plusargs("sram_fault_addr=%d", addr) || !$value$plusargs("sram_fault_bit=%d", bit_index)) begin
+        $fatal(1, "%s: +sram_fault_path needs +sram_fault_addr and +sram_fault_bit", here);
+      end
+      if (addr < 0 || addr > 127 || bit_index < 0 || bit_index > 63) begin
+        $fatal(1, "%s: fault cell %0d/%0d is outside the array", here, addr, bit_index);
+      end
+      fault_addr            = addr[6:0];
+      fault_keep[bit_index] = 1'b0;
+      $display("%s: bit %0d of word %0d stuck at 0", here, bit_index, addr);
+    end
+  end
+
+  // write port
+  logic [63:0] write_keep;
+
+  assign write_keep = (fault_on && waddr_in == fault_addr) ? fault_keep : '1;
+
+  always_ff @(posedge wclk) begin
+    if (wen_in) begin
+      mem[waddr_in] <= ((mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in)) & write_keep;
+    end
+  end
+
+  // read port, old data on a collision, holds without ren_in
+  always_ff @(posedge rclk) begin
+    if (ren_in) begin
+      rdata_out <= mem[raddr_in];
+    end
+  end
+
+endmodule
