@@ -1,0 +1,65 @@
+SIM_DIR := $(BUILD)/sim
+SIM_THREADS ?= 4
+SIM_PERIOD ?= +period_ns=1.25
+
+SIM_RTL := $(wildcard rtl/models/*.sv) $(wildcard rtl/lib/*.sv) $(wildcard rtl/link/*.sv) $(wildcard rtl/top/*.sv)
+SIM_KIT := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+SIM_TB := tb/mtr_tb_pkg.sv tb/mtr_tb.sv
+SIM_TOP := mtr_tb
+
+# one line per run, as the testbench takes them
+SIM_RUNS := \
+	+test=workload \
+	+test=latency \
+	+test=rules \
+	+test=conflict \
+	+test=overflow \
+	+test=timeout \
+	+test=registers \
+	+test=resets@+verilator+rand+reset+2@+verilator+seed+11 \
+	+test=tap \
+	+test=mbist_fault@+sram_fault_path=u_link3.u_bank5@+sram_fault_addr=77@+sram_fault_bit=9
+
+SIM_BIN := $(SIM_DIR)/obj/$(SIM_TOP)
+
+.PHONY: sim sim-one sim-build sim4 cases
+
+sim-build: $(SIM_BIN)
+
+$(SIM_BIN): $(SIM_RTL) $(SIM_TB)
+	@mkdir -p $(SIM_DIR)
+	verilator --binary --timing -j $(SIM_THREADS) --top-module $(SIM_TOP) \
+		-Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+		--Mdir $(SIM_DIR)/obj -o $(SIM_TOP) $(SIM_KIT) $(SIM_RTL) $(SIM_TB) > $(SIM_DIR)/build.log 2>&1 \
+		|| (tail -40 $(SIM_DIR)/build.log; exit 1)
+
+sim: $(SIM_BIN)
+	@failed=0; \
+	for run in $(SIM_RUNS); do \
+		args=$$(echo $$run | tr '@' ' '); \
+		name=$$(echo $$run | tr '@' ',' | sed 's/+//g'); \
+		start=$$(date +%s.%N); \
+		$(SIM_BIN) $$args $(SIM_PERIOD) > $(SIM_DIR)/$$name.log 2>&1; \
+		end=$$(date +%s.%N); \
+		result=$$(tail -1 $(SIM_DIR)/$$name.log); \
+		printf '%-60s %-12s %6.1f s\n' "$$name" "$$result" $$(echo "$$end - $$start" | bc); \
+		[ "$$result" = "BENCH PASS" ] || failed=1; \
+	done; \
+	exit $$failed
+
+sim-one: $(SIM_BIN)
+	$(SIM_BIN) +test=$(TEST) $(ARGS) $(SIM_PERIOD) | tee $(SIM_DIR)/$(TEST).log
+	@[ "$$(tail -1 $(SIM_DIR)/$(TEST).log)" = "BENCH PASS" ]
+
+cases:
+	cd model && python3 gen_cases.py --out ../tests/cases
+
+# four-state reset run; SIM4_RUN comes from the tool include
+sim4:
+	@mkdir -p $(SIM_DIR)/four_state
+	@[ -n "$(SIM4_RUN)" ] || { echo "SIM4_RUN is not defined in tools/tools.mk"; exit 1; }
+	printf '%s\n' $(SIM_RTL) $(SIM_TB) > $(SIM_DIR)/four_state/files.f
+	$(call SIM4_RUN,$(SIM_DIR)/four_state/files.f,$(SIM_TOP),+test=resets +period_ns=1.25) \
+		> $(SIM_DIR)/four_state/run.log 2>&1 || { tail -20 $(SIM_DIR)/four_state/run.log; exit 1; }
+	@[ "$$(grep -c 'unknown after reset' $(SIM_DIR)/four_state/run.log)" = 0 ]
+	@[ "$$(tail -1 $(SIM_DIR)/four_state/run.log)" = "BENCH PASS" ]
