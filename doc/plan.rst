@@ -1,0 +1,1220 @@
+==========================
+Bilaspur-MTR specification
+==========================
+
+Bilaspur-MTR is the memory-transaction reconstructor of the UALink protocol
+analyzer. It watches eight x4 links, pairs every response with its request,
+measures the latency, and reports protocol violations as 64-bit records. It is
+built in ASAP7 for an 800 MHz core clock as two levels. The link partition
+``mtr_link`` is hardened once and placed eight times (``u_link0`` to
+``u_link7``), and the top ``mtr_top`` holds the logic that the links share.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 22 18 30
+
+   * - level
+     - module
+     - instances
+     - cells (estimate)
+     - macros
+   * - partition
+     - ``mtr_link``
+     - ``u_link0`` to ``u_link7``
+     - 26,000 each
+     - 8 ``fakeregfile_128x64``, 3 ``fakeregfile_64x64``
+   * - top
+     - ``mtr_top``
+     - 1
+     - 14,000 of its own
+     - none of its own
+
+The design holds 222,000 cells and 88 macros in all. Each partition contains
+the outstanding table of its link (eight banks of 128 entries), two latency
+histograms, a record FIFO and its own registers. The top merges the eight
+record streams into one 128-bit stream, distributes the time stamp, counts
+violations, and carries the register port, the TAP and the MBIST controller.
+
+The port-level view of everything below, with the outcome wherever two
+requests meet, is given in the interface description. The chip team's view is
+given in the integration notes.
+
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 22 42
+
+   * - clock
+     - functional and MBIST
+     - shift and capture
+     - logic
+   * - ``core_clk``
+     - 1.25 ns
+     - 10 ns
+     - partitions, record merge, time stamp, violation counters, MBIST
+       controller, core side of the register bridge
+   * - ``cfg_clk``
+     - 5 ns
+     - 10 ns
+     - register block and the cfg side of the bridge
+   * - ``tck``
+     - 20 ns
+     - 20 ns
+     - TAP controller, instruction and data registers
+
+In the functional and MBIST modes the three clocks are asynchronous to each
+other. In shift and capture ``core_clk`` and ``cfg_clk`` come from one source
+at 10 ns, in phase within 100 ps at the pins, and every path between them is
+timed. ``tck`` is asynchronous in every mode. The design contains no clock mux
+or divider, because the chip drives each clock pin at the scan frequency in
+the scan modes. A partition sees only ``core_clk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 12 58
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - use
+   * - ``func``
+     - 0
+     - 0
+     - normal operation
+   * - ``mbist``
+     - 0
+     - 0
+     - memory test at speed, started and read through the TAP
+   * - ``shift``
+     - 1
+     - 1
+     - scan load and unload at 100 MHz
+   * - ``capture``
+     - 1
+     - 0
+     - scan capture at 100 MHz
+
+Each mode is timed at SS (setup and hold) and at FF (hold), with TT as the
+typical corner, at both levels.
+
+
+Resets
+======
+
+Every flip-flop in the core and cfg domains has a synchronous reset or none,
+because no ASAP7 scan flip-flop has an asynchronous clear. ``core_rst_n``,
+``cfg_rst_n`` and ``trst_n`` are asynchronous active-low inputs.
+
+``core_rst_n`` passes a two-flop synchronizer and two further registers, and
+reaches every partition's ``core_rst_n`` pin and the top's own core logic at
+the same depth of four cycles. ``cfg_rst_n`` passes a two-flop synchronizer on
+``cfg_clk``. Both synchronizers carry assertion and release through their
+flops, so a reset acts two cycles after it is sampled. With ``test_mode`` at 1
+the synchronizers are bypassed, and the tester drives the reset directly. The
+TAP resets asynchronously on ``trst_n``, and the TCK domain is kept out of the
+scan chains so that the TAP stays in control of test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 66
+
+   * - reset
+     - minimum length
+     - reason
+   * - ``core_rst_n``
+     - 32 ``core_clk`` cycles (40 ns)
+     - Four cycles carry it to the partitions. The register bridge's
+       ``core_ready`` must then stay low for at least three ``cfg_clk``
+       cycles to pass the cfg synchronizer and end an access in flight, and
+       40 ns gives eight.
+   * - ``cfg_rst_n``
+     - 8 ``cfg_clk`` cycles (40 ns)
+     - Two cycles for the synchronizer, one for the request level to fall,
+       three ``core_clk`` cycles for the core side to see it, and three
+       ``cfg_clk`` cycles for the acknowledge to return.
+   * - ``trst_n``
+     - 20 ns (one ``tck`` period)
+     - The TAP flip-flops clear asynchronously. ``tms`` must be 1 while
+       ``trst_n`` rises, so that the controller stays in Test-Logic-Reset
+       whichever ``tck`` edge sees the release.
+
+A reset of one domain alone has these effects.
+
+``core_rst_n``
+   Every partition and the top's core logic return to their reset state.
+   Records held in the partitions and in the merge are lost without a count,
+   every counter reads 0, ``LINK_CTRL`` and ``TIMEOUT_LIMIT`` return to their
+   reset values, and a running MBIST run is abandoned. A run bit left at 1 in
+   the TAP does not restart the run, which needs a fresh 0 to 1 update. The
+   partitions then run the clear pass. Register accesses to core space end at
+   once with read data 0 until the cfg side sees ``core_ready``.
+
+``cfg_rst_n``
+   The register block and the cfg side of the bridge return to idle, and
+   ``SCRATCH`` reads 0. An access in flight gets no acknowledge, and a core
+   write that it carried may or may not have taken effect. Traffic, records,
+   counters and the TAP are not affected.
+
+``trst_n``
+   The TAP goes to Test-Logic-Reset with ``IDCODE`` selected. The MBIST run
+   bit and ``hold_links`` clear, so a running MBIST run stops and the clear
+   pass follows, and held links take messages again. Results of a finished
+   run stay readable.
+
+Ready time
+----------
+
+After ``core_rst_n`` rises, the first message accepted is the one at the top's
+pins 132 core cycles later. The count below takes cycle 0 as the cycle in
+which ``core_rst_n`` rises, at least a setup time before the edge that ends
+it. A release closer to that edge can be seen one cycle later.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - cycle
+     - event
+   * - 0
+     - ``core_rst_n`` rises at the top's pin
+   * - 2
+     - synchronizer output high
+   * - 4
+     - partition ``core_rst_n`` pins and the top's core reset high, and the
+       first edge out of reset ends this cycle
+   * - 4 to 131
+     - clear pass, one table row and one histogram bin written at the end of
+       each cycle (rows 0 to 127), while arriving messages are dropped and
+       counted
+   * - 132
+     - ``ready``, and a message at the top's pins in this cycle is accepted
+
+Messages before cycle 4 reach a partition in reset and are neither processed
+nor counted. The testbench run ``test=resets`` checks that a message in cycle
+131 is dropped and counted and that one in cycle 132 is processed.
+
+
+Messages and the table
+======================
+
+Each link delivers up to two requests and two responses per core cycle, each
+with its own valid bit, and there is no backpressure. A message is 96 bits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - bits
+     - field
+   * - [95:48]
+     - time stamp, in ``core_clk`` cycles of the decoder's time base
+   * - [47:38]
+     - tag, the table index
+   * - [37:32]
+     - opcode
+   * - [31:24]
+     - length
+   * - [23:8]
+     - requester
+   * - [7:0]
+     - reserved, ignored
+
+The top passes to each partition only the used 72 bits of a message:
+``{ts[31:0], tag, opcode, length, requester}``. Time stamp bits 47 to 32 and
+the reserved byte are unread. A response carries the opcode and length of its
+request, and a difference is a mismatch.
+
+The tag selects bank ``tag[2:0]`` and row ``tag[9:3]``. The slot order within
+a cycle is request 0, request 1, response 0, response 1. Each table entry is
+64 bits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - bits
+     - field
+   * - [63]
+     - valid
+   * - [62]
+     - expired (timeout already reported)
+   * - [61:30]
+     - request time stamp, low 32 bits
+   * - [29:24]
+     - opcode
+   * - [23:16]
+     - length
+   * - [15:0]
+     - requester
+
+Bank count
+----------
+
+``BANKS`` is 8 in the RTL. A build with 4 banks is made only if the first
+synthesis at 8 comes out far over 26,000 cells, and 4 is then kept if it comes
+nearer the estimate. With 4 banks each bank is two ``fakeregfile_128x64``
+macros selected by ``tag[2]``, the bank is ``tag[1:0]``, and the sweep is
+scheduled per macro, so the table keeps 1,024 entries and the design 88
+macros. Values from 5 to 7 are not allowed, because the bank would not be a
+bit field of the tag.
+
+
+Pipeline
+========
+
+Cycle 0 is the cycle in which a message is at the top's input pins. The top's
+wires to the partition are not registered. Each row below is one core cycle,
+and its work is clocked into a register or an SRAM at the end of it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 84
+
+   * - cycle
+     - stage
+     - work
+   * - 0
+     - IN
+     - partition input register, with the input queue passed through when
+       empty
+   * - 1
+     - SCH
+     - bank split in slot order and read addresses into the banks, with the
+       sweep taking a bank's read port when no message reads that bank
+   * - 2
+     - RD
+     - SRAM data, forwarding of the write clocked at the previous edge (7-bit
+       row compare, 64-bit select), next entry value, write into the bank
+   * - 3
+     - CHK
+     - rules, 32-bit latency, histogram bin, violation class
+   * - 4
+     - REC
+     - one record chosen and clocked into the output register when the FIFO
+       is empty, else into the FIFO, and the histogram read address
+   * - 5
+     - OUT
+     - record at the partition's ``rec_data`` (registered) and crossing the
+       L, histogram increment and write with forwarding
+   * - 6
+     - MG
+     - record in the merge input buffer, arbitration and packing into the
+       output register
+   * - 7
+     -
+     - beat at the top's ``rec_valid`` and ``rec_data``
+
+A record reaches the top's output pins in cycle 7, against the limit of 12,
+when its message meets no bank conflict, no queued group, no FIFO backlog and
+no merge contention. The testbench run ``test=latency`` asserts exactly 7. The
+bypass around the FIFO is needed because a read and a write of one SRAM
+address at one edge return the old data, so an empty FIFO could not return a
+record in the cycle after it was written. For the same reason the RD stage
+forwards the write of the previous edge, which is the one-cycle loop of the
+design.
+
+Bank conflicts and the input queue
+----------------------------------
+
+A message issues from SCH when no earlier message of its group that is still
+pending uses its bank. A group whose messages share a bank therefore holds SCH
+for as many cycles as the most messages it has in one bank. Messages in one
+bank keep slot order, and messages in different banks may issue in different
+cycles. Newer groups wait in an input queue of four groups. A cycle without a
+valid message takes no place in the queue. A group that finds the queue full
+is dropped, and each of its valid messages is counted in ``DROP_COUNT``. Each
+extra SCH cycle adds one cycle to the record latency.
+
+
+Rules
+=====
+
+Ages and latencies are computed modulo 2\ :sup:`32` as
+``d = (later - earlier) mod 2^32``. When bit 31 of ``d`` is set, ``d`` is
+taken as 0, because the earlier stamp is then newer than the later one. Each
+message has exactly one outcome.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 20 20 20
+
+   * - message
+     - entry found
+     - violation
+     - entry after
+     - histogram
+   * - request
+     - not valid, or expired
+     - none
+     - new entry
+     - none
+   * - request
+     - valid
+     - ``DUPLICATE_TAG``
+     - new entry
+     - none
+   * - response
+     - not valid
+     - ``NO_REQUEST``
+     - not valid
+     - none
+   * - response
+     - valid and expired
+     - none
+     - not valid
+     - none
+   * - response
+     - valid, opcode differs
+     - ``OPCODE_MISMATCH``
+     - not valid
+     - none
+   * - response
+     - valid, length differs
+     - ``LENGTH_MISMATCH``
+     - not valid
+     - none
+   * - response
+     - valid, latency above the limit
+     - ``TIMEOUT``
+     - not valid
+     - none
+   * - response
+     - valid, otherwise
+     - none
+     - not valid
+     - one count in its lane
+   * - sweep
+     - valid, not expired, age above the limit
+     - ``TIMEOUT``
+     - valid and expired
+     -
+
+A response checks opcode first, then length, then latency. The latency is
+``response.ts - entry.ts`` and the age is ``time_now - entry.ts``, both under
+the rule above. The limit is ``TIMEOUT_LIMIT``. A response that finds an
+expired entry retires it silently, and a request that finds one replaces it
+without a violation, so a late response gives exactly one ``TIMEOUT``, from
+the sweep or from the response, whichever comes first.
+
+Every message sees the table as left by all earlier messages and sweep writes,
+in the order of cycle and then slot. Messages on one tag in one cycle are in
+one bank and are split over cycles in slot order. Messages on one tag in
+consecutive cycles meet through the forwarding in RD.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 58
+
+   * - code
+     - class
+     - counted from
+   * - 1
+     - ``NO_REQUEST``
+     - response without a valid entry
+   * - 2
+     - ``DUPLICATE_TAG``
+     - request on a valid entry
+   * - 3
+     - ``LENGTH_MISMATCH``
+     - response whose length differs
+   * - 4
+     - ``OPCODE_MISMATCH``
+     - response whose opcode differs
+   * - 5
+     - ``TIMEOUT``
+     - late response, or an entry found by the sweep
+
+Codes 0, 6 and 7 are not used.
+
+
+Timeout sweep
+=============
+
+Each bank has a 7-bit sweep pointer. In every cycle in which no message reads
+a bank, the sweep reads the entry under that bank's pointer and moves the
+pointer on. An entry that is valid, not expired and older than the limit gives
+a ``TIMEOUT`` record and is written back with its expired bit set. The sweep
+write passes through the same RD forwarding as a message write. The sweep is
+off while ``LINK_CTRL.sweep_enable`` is 0, during the clear pass and while
+MBIST owns the macros.
+
+With no traffic the sweep covers every bank in 128 cycles. Under the rated
+traffic, four messages per cycle in four different banks spread evenly over
+eight, each bank is free in half the cycles, so a full sweep of a bank takes
+256 cycles on average. It takes more than 384 cycles with a probability below
+2 x 10\ :sup:`-11` per sweep. Traffic that reads one bank in every cycle stops
+that bank's sweep for as long as it lasts, and a timeout in that bank is
+reported that much later.
+
+The time stamp unit is one ``core_clk`` cycle of the decoder's time base
+(1.25 ns). ``TIMEOUT_LIMIT`` has 30 bits, so the limit is at most
+2\ :sup:`30` - 1 units (1.34 s), and its reset value is 100,000 units
+(125 us). An entry whose age passes the limit is reported once its bank has
+given the sweep 128 free read cycles, plus the pipeline. The age of an entry
+must not reach 2\ :sup:`31` before the sweep visits it, so the rule is
+
+   limit + longest interval between two sweeps of one entry < 2\ :sup:`31`
+   units (2.68 s).
+
+With the largest limit the interval may be up to 2\ :sup:`30` units, and under
+the rated traffic it is a few hundred cycles. An age with bit 31 set counts as
+zero, so an entry whose stamp is slightly newer than ``time_now`` is never
+taken as 2\ :sup:`32` units old. Traffic that held one bank for longer than
+the margin could hide a timeout of that bank, and that lies outside the rated
+traffic. The testbench run ``test=timeout`` expects the sweep's record of a
+lost response under rated traffic within limit + 512 cycles of the request's
+time stamp.
+
+
+Records
+=======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - bits
+     - field
+   * - [63]
+     - valid, 1 in every record
+   * - [62:60]
+     - class code
+   * - [59:57]
+     - link
+   * - [56]
+     - source, 0 message and 1 sweep
+   * - [55:54]
+     - slot (0 request 0, 1 request 1, 2 response 0, 3 response 1), 0 for the
+       sweep
+   * - [53:44]
+     - tag
+   * - [43:38]
+     - opcode, the message's, or the entry's for a sweep timeout
+   * - [37:32]
+     - 0
+   * - [31:0]
+     - value
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - record
+     - value [31:0]
+   * - ``NO_REQUEST``, ``DUPLICATE_TAG``
+     - the message's time stamp, low 32 bits
+   * - ``LENGTH_MISMATCH``, ``OPCODE_MISMATCH``, response ``TIMEOUT``
+     - latency
+   * - sweep ``TIMEOUT``
+     - age
+
+The requester is not in the record. A sweep record's tag is
+``{row, bank}``, and its age is measured against a time base within a few
+cycles of the sweep read.
+
+Record choice, FIFO and overflow
+--------------------------------
+
+Each cycle a partition can produce 12 record candidates, one from each message
+slot and one from each bank's sweep. At most one record per cycle is made, the
+lowest-numbered candidate in the order request 0, request 1, response 0,
+response 1, sweep banks 0 to 7. Every other candidate of that cycle is counted
+in ``OVERFLOW_COUNT``. The record goes straight to the output register when
+the FIFO is empty and the output register is free or being emptied, and into
+the FIFO otherwise. The FIFO holds 64 records in a ``fakeregfile_64x64``, and
+one more waits in the output register. A record that finds the FIFO full is
+counted in ``OVERFLOW_COUNT``. Every violation is counted in the top's
+``VIOL_COUNT`` whether or not its record survives.
+
+When MBIST takes the macros, the records in the FIFO are discarded and added
+to ``OVERFLOW_COUNT``, and the FIFO is not read until the clear pass after the
+run ends. A record already in the output register is kept and can still be
+delivered.
+
+
+Latency histograms
+==================
+
+Each partition has two histograms, lane 0 for response 0 and lane 1 for
+response 1, each of 64 bins of 64 bits in a ``fakeregfile_64x64``. A response
+that retires its entry without a violation adds one to bin
+``min(latency >> hist_shift, 63)`` of its lane, where ``hist_shift`` is
+``LINK_CTRL[7:4]`` (0 to 15). The bin is read in REC and written back plus one
+in OUT, and the write of the previous edge is forwarded to a read of the same
+bin. Every applied update is counted in ``RETIRE_COUNT``.
+
+A register read of a bin waits up to 8 cycles for a cycle in which no update
+of its lane wants the read port, and then takes the port. The update that it
+displaces is not applied and is counted in ``HIST_LOST0`` or ``HIST_LOST1``.
+A read of the low word reads the SRAM, returns bits 31 to 0 and saves bits 63
+to 32 of the same access. A read of the high word returns the saved bits
+without an SRAM read, so a low read followed by a high read of one lane gives
+one consistent 64-bit value. The partition acknowledges a histogram read
+within 11 cycles.
+
+
+Clear pass
+==========
+
+SRAM contents are not reset. After every partition reset, and after every
+MBIST run when ``bist_mode`` falls, the clear pass writes every table row
+invalid in all eight banks and every histogram bin zero, all macros in
+parallel, one row per cycle for 128 cycles. The FIFO pointers are reset with
+it. Until it ends, and while ``bist_mode`` is 1, arriving messages are dropped
+and counted in ``DROP_COUNT``, no record is made and the sweep is off.
+``LINK_STATUS.ready`` is 1 when no clear pass runs and MBIST does not own the
+macros. ``link_hold`` drops messages in the same way without clearing
+``ready``.
+
+
+Top logic
+=========
+
+Record merge
+   Each link's record stream enters a two-entry input buffer, so the
+   ``rec_ready`` seen by a partition comes from a register. In each cycle the
+   merge takes the head records of up to two links, round-robin starting after
+   the link served last, and packs them into one 128-bit beat. The
+   lower-numbered link goes into bits 63 to 0. A beat with one record has bits
+   127 to 64 at 0. A two-beat output buffer keeps ``rec_ready`` on register
+   enables only. Records of one link leave in the order they were made.
+
+Time stamp
+   ``time_in`` is registered at the port and once more in the spine, and
+   every partition gets bits 31 to 0 as ``time_now``. ``time_now`` in cycle
+   *c* is ``time_in[31:0]`` of cycle *c* - 2.
+
+Violation counters
+   One 32-bit saturating counter per link and class (40 in all) adds the
+   partition's increments every cycle. A read returns the value before that
+   cycle's increment. A clear in the same cycle as an increment leaves the
+   increment.
+
+Register block and bridge
+   The register port runs on ``cfg_clk``. Accesses to core space cross in a
+   four-phase level handshake with two-flop synchronizers in both directions,
+   then drive the core register bus, which reaches the eight partitions and
+   the counters. After a core reset the core side takes a request only once
+   it has seen the request level low.
+
+Reset logic
+   Two reset synchronizers and the core reset pipeline described under
+   Resets.
+
+
+Register maps
+=============
+
+Addresses are word addresses. Field definitions and access rules are given in
+the interface description, section Registers.
+
+.. list-table:: Top
+   :header-rows: 1
+   :widths: 26 10 22 42
+
+   * - address
+     - domain
+     - name
+     - contents
+   * - 0x0000
+     - cfg
+     - ``ID``
+     - 0x4D545201
+   * - 0x0001
+     - cfg
+     - ``SCRATCH``
+     - 32 bits, read and write
+   * - 0x0002
+     - cfg
+     - ``STATUS``
+     - ``core_ready``, ``mbist_busy``
+   * - 0x0100 + 8 *L* + *c*
+     - core
+     - ``VIOL_COUNT``
+     - link *L*, class *c* + 1 (*c* = 0 to 4)
+   * - 0x0200
+     - core
+     - ``TIME_LOW``
+     - registered ``time_in[31:0]``
+   * - 0x0201
+     - core
+     - ``MERGE_BEATS``
+     - beats sent
+   * - 0x1000 + 0x200 *L* + *a*
+     - core
+     - partition *L*
+     - partition register *a* below
+
+.. list-table:: Partition
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - address *a*
+     - name
+     - contents
+   * - 0x000
+     - ``LINK_CTRL``
+     - ``sweep_enable``, ``hist_shift``
+   * - 0x001
+     - ``TIMEOUT_LIMIT``
+     - limit in time stamp units
+   * - 0x002
+     - ``LINK_STATUS``
+     - ``ready``, ``bist_mode``, ``fifo_empty``, ``fifo_level``
+   * - 0x003
+     - ``DROP_COUNT``
+     - messages dropped
+   * - 0x004
+     - ``OVERFLOW_COUNT``
+     - records lost
+   * - 0x005, 0x006
+     - ``HIST_LOST0``, ``HIST_LOST1``
+     - histogram updates displaced by register reads
+   * - 0x007
+     - ``RETIRE_COUNT``
+     - histogram updates applied
+   * - 0x100 to 0x1FF
+     - ``HIST``
+     - bit 7 lane, bits 6 to 1 bin, bit 0 word
+
+
+TAP
+===
+
+The TAP follows IEEE 1149.1 with ``trst_n`` and the 16-state controller. The
+instruction register has 4 bits, loads 0001 in Capture-IR and holds
+``IDCODE`` after reset. ``tdo`` changes on the falling edge of ``tck``. There
+is no boundary register, because the chip's pad ring owns it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 12 58
+
+   * - code
+     - instruction
+     - DR bits
+     - use
+   * - 0x1
+     - ``IDCODE``
+     - 32
+     - 0x14D54001
+   * - 0x8
+     - ``MBIST_CTRL``
+     - 2
+     - starts and stops an MBIST run, shows done
+   * - 0x9
+     - ``MBIST_RESULT``
+     - 706
+     - done, overall pass and every macro's result
+   * - 0xA
+     - ``SCAN_CTRL``
+     - 1
+     - ``hold_links``, drops arriving messages on every link
+   * - 0xF
+     - ``BYPASS``
+     - 1
+     -
+   * - others
+     - ``BYPASS``
+     - 1
+     -
+
+The IDCODE is ``{version 0x1, part 0x4D54, manufacturer, 1}``. The
+manufacturer field is a parameter of ``mtr_top``, 0x000 until chip
+integration sets it.
+
+
+Memory BIST
+===========
+
+MBIST runs March C- on all 88 macros in parallel at 800 MHz over a 128-word
+address sequence.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - element
+     - order
+     - operations at each address
+   * - 0
+     - up
+     - write 0
+   * - 1
+     - up
+     - read 0, write 1
+   * - 2
+     - up
+     - read 1, write 0
+   * - 3
+     - down
+     - read 0, write 1
+   * - 4
+     - down
+     - read 1, write 0
+   * - 5
+     - up
+     - read 0
+
+Each operation takes one cycle, so the march takes 1,280 cycles. The
+controller in the top broadcasts operation, address and data bit through its
+own register, a repeater register in the spine and a register in each collar.
+Each macro has a collar (``mbist_collar``) inside its SRAM wrapper that
+selects the macro's ports, replicates the data bit over 64 bits, compares the
+read data one cycle after the read, and keeps a fail flag and the first
+failing address. Addresses of 64 and above are skipped on the 64-word
+macros. Functional reads and writes are ignored while the collar owns the
+macro.
+
+A run starts on a 0 to 1 update of ``MBIST_CTRL`` bit 0, which reaches the
+core through a synchronizer. It clears the collars, runs the march, waits for
+the pipeline to drain, and shifts each partition's 88-bit result chain into a
+704-bit result register, eight cycles per bit. A run takes about 2,010 core
+cycles (2.5 us) from the synchronized start to done, and the clear pass
+follows. Clearing bit 0, a TAP reset or a core reset stops a run at once,
+``bist_mode`` falls, and the clear pass runs. Done stays set until the next
+run starts or a core reset.
+
+Results
+-------
+
+Each macro's result is 8 bits, ``{fail, fail_addr[6:0]}``, where
+``fail_addr`` is the address of the first failing read in the run and 0 when
+``fail`` is 0. Macro index *m* is 0 to 7 for table banks 0 to 7, 8 for
+histogram lane 0, 9 for histogram lane 1 and 10 for the record FIFO. A
+partition's chain sends macro 0 first, fail flag first and then the address
+from bit 6 down.
+
+.. list-table:: ``MBIST_RESULT`` data register
+   :header-rows: 1
+   :widths: 30 70
+
+   * - bits
+     - contents
+   * - 88 *L* + 8 *m* + 7
+     - fail flag of macro *m* of partition *L*
+   * - 88 *L* + 8 *m* + 6 to 88 *L* + 8 *m*
+     - ``fail_addr[6:0]`` of that macro
+   * - 704
+     - pass, 1 when no macro failed
+   * - 705
+     - done
+
+Bit 0 is shifted out first. Capture-DR loads the register only when the
+synchronized done flag is set, and loads zeros otherwise.
+
+
+Scan
+====
+
+Every flip-flop of the core and cfg domains is on a scan chain, with 16
+chains per partition and 8 at the top, ordered by placement and balanced
+within one flip-flop at each level. A lockup latch is placed wherever a chain
+passes from one clock tree to another, which at the top includes every step
+between ``core_clk`` and ``cfg_clk``. The TCK domain is not scanned.
+
+The scan ports exist in the RTL. The RTL drives ``scan_out`` to 0 and leaves
+``scan_in`` unread, the layout stitches the chains, and the equivalence check
+lists the scan ports as inserted. Partition chain *c* of link *L* is bit
+16 *L* + *c* of the top's ``link_scan_in`` and ``link_scan_out``. Every clock
+gate takes ``scan_en`` as its test enable. While ``test_mode`` and ``scan_en``
+are both 1, every SRAM wrapper holds its read and write enables at 0
+(``sram_hold``), so that shifting leaves memory contents alone. The scan
+shift and MBIST simulations run on the final netlists.
+
+
+Floorplan
+=========
+
+ASAP7 routing pitches, as used for every track count below:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 18 50
+
+   * - layer
+     - direction
+     - pitch
+     - use
+   * - M2
+     - horizontal
+     - 7 tracks per 0.27 um row
+     - cell pins, not counted in strips
+   * - M3
+     - vertical
+     - 0.036 um
+     -
+   * - M4
+     - horizontal
+     - 0.048 um
+     -
+   * - M5
+     - vertical
+     - 0.048 um
+     -
+   * - M6
+     - horizontal
+     - 0.064 um
+     - top layer of the partitions
+   * - M7
+     - vertical
+     - 0.064 um
+     - top's own layer, free over the partitions
+   * - M8, M9
+     - horizontal, vertical
+     - 0.080 um
+     - power only
+
+Partition outline
+-----------------
+
+Utilization counts cells, taps and macros over the core area, so the core
+area is
+
+   A = (N x a + A_macro) / 0.53
+
+The macro area is 8 x 280.9 + 3 x 234.1 = 2,949 um\ :sup:`2`
+(``fakeregfile_128x64`` is 8.36 x 33.6 um, ``fakeregfile_64x64``
+8.36 x 28.0 um). The estimate takes N = 26,000 cells and an average cell of
+0.133 um\ :sup:`2`, from one cell in five being a scan flip-flop of
+0.365 um\ :sup:`2` and the rest averaging 0.075 um\ :sup:`2`. That gives
+3,455 um\ :sup:`2` of cells and A = 12,085 um\ :sup:`2`.
+
+The height is set by a macro column: four banks and one histogram macro,
+4 x 33.6 + 28.0 = 162.4 um, with 1.08 um between macros and 2.16 um at each
+end, is 171.04 um, rounded up to 634 rows (171.18 um). The width is A divided
+by the height, 70.6 um (1,308 sites).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - estimate
+     - measured
+   * - cell area
+     - 3,455 um\ :sup:`2`
+     - see the run record of the first synthesis
+   * - outline (width x height)
+     - 70.6 x 171.2 um
+     - see the run record of the first synthesis
+
+The first synthesis replaces N x a by its own cell area. The height stays and
+the width follows, and the outline is then frozen with the utilization.
+
+Banks 0 to 3 and histogram lane 0 stand in a column along the west edge,
+mirrored so that their pins face east. Banks 4 to 7 and histogram lane 1
+stand along the east edge with their pins facing west. The histogram macros
+are at the north (output) end, and the record FIFO macro stands between them
+in the middle of the north end. All eight partitions are placed in R0.
+
+.. list-table:: Partition pins
+   :header-rows: 1
+   :widths: 14 56 14 16
+
+   * - edge
+     - pins
+     - count
+     - layers
+   * - south
+     - ``req_valid``, ``req_data``, ``rsp_valid``, ``rsp_data``
+     - 292
+     - M3, M5
+   * - south
+     - ``scan_in``, ``scan_out``
+     - 32
+     - M3, M5
+   * - north
+     - ``core_clk``, ``core_rst_n``, ``link_id``, ``time_now``, ``rec_*``,
+       ``viol_inc``, ``rb_*``, ``bist_*``, ``link_hold``, ``scan_en``,
+       ``test_mode``
+     - 208
+     - M5
+   * - total
+     -
+     - 532
+     -
+
+The south pins stand in the west half of the edge between the macro columns.
+At two-track spacing on M3 and M5 they take 24 pins per um, so 324 pins need
+13.3 um. The 208 north pins take 20 um on M5 at two-track spacing, beside the
+FIFO macro. Of the north pins, 113 run to the hub on their own wires
+(``rec_valid``, ``rec_data``, ``rec_ready``, ``viol_inc``, ``rb_req``,
+``rb_ack``, ``rb_rdata``, ``bist_res_out``). 91 are shared by every partition
+(``time_now``, ``rb_we``, ``rb_addr``, ``rb_wdata``, the MBIST broadcast,
+``link_hold``, ``core_rst_n``, ``scan_en``, ``test_mode``). ``link_id`` is
+tied at the partition and ``core_clk`` comes from the clock trunk. The
+register bus keeps 32 data bits in each direction because the strips below
+have room for them.
+
+Top outline
+-----------
+
+The top is an L whose bounding box is split at its middle, and the capture
+controller fills the northeast quarter. The partitions stand in a grid of six
+columns and two rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 15 15 15 15 15 15
+
+   * - row
+     - column 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+   * - north
+     - link 0
+     - link 3
+     - hub
+     - notch
+     - notch
+     - notch
+   * - south
+     - link 1
+     - link 2
+     - link 4
+     - link 5
+     - link 6
+     - link 7
+
+Links 1, 2 and 4 to 7 enter on the south edge directly under their partitions.
+Link 0 enters on the west edge and reaches its partition through a strip along
+the west edge and the spine. Link 3's pins stand under the east 40 um of
+column 1 (the east half of link 2's partition and the channel to link 4), so
+the pins are in link order along the south edge. Its wires rise on M7 over
+link 2's partition and turn west in the spine to link 3's message pins. The
+hub at the inner corner holds the top's own logic. The spine between the rows
+holds the record pipeline, the time-stamp and register-bus repeaters and the
+core clock trunk, and continues east as the notch strip. Links 0 and 3 reach
+the hub through a strip along the north edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - item
+     - size
+   * - west strip
+     - 12 um
+   * - columns
+     - 6 x 70.6 um, with 10 um channels between them
+   * - east margin
+     - 2 um
+   * - south margin
+     - 5 um
+   * - rows
+     - 2 x 171.2 um
+   * - spine, west of the hub's east edge
+     - 35 um
+   * - notch strip
+     - 25 um
+   * - north strip
+     - 20 um
+   * - bounding box
+     - 487.6 x 402.4 um
+   * - notch
+     - 243.8 x 201.2 um at the northeast corner
+   * - area
+     - 0.147 mm\ :sup:`2`, about 59 bumps at 50 um pitch
+
+The widths were chosen so that the notch starts exactly at the middle of both
+sides. Its west edge is the hub's east edge at 243.8 um, and its south edge is
+the top of the notch strip at 5 + 171.2 + 25 = 201.2 um.
+
+Channel plan
+------------
+
+Signal demand in a strip is held near half of its tracks or below, because
+the strips also hold the top's pipeline and repeater cells, the clock trunk
+and the supply vias from M8. The table counts the wires that cross the busiest
+cut of each region.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 38 10 10 10
+
+   * - region
+     - width
+     - wires at the busiest cut
+     - layers
+     - tracks
+     - use
+   * - west strip (north to south)
+     - 12 um
+     - 324: link 0 messages 292, link 0 scan 32
+     - M3, M5, M7
+     - 771
+     - 42%
+   * - spine, column 1 (east to west)
+     - 35 um
+     - 646: links 1 and 2 to the hub 226, shared 91, TAP 5, link 3 turning
+       west 324
+     - M4, M6
+     - 1,276
+     - 51%
+   * - notch strip (east to west)
+     - 25 um
+     - 430: links 5 to 7 to the hub 339, shared 91
+     - M4, M6
+     - 911
+     - 47%
+   * - north strip (east to west)
+     - 20 um
+     - 317: links 0 and 3 to the hub 226, shared 91
+     - M4, M6
+     - 729
+     - 43%
+   * - over link 2 and its east channel
+     - 40.6 um
+     - 324: link 3 messages and scan
+     - M7
+     - 634
+     - 51%
+   * - channels between partitions
+     - 10 um
+     - clock branch to links 0 and 3 only
+     -
+     -
+     -
+
+Partition port budgets
+----------------------
+
+The partition's port budgets follow from the channel plan. Each is a maximum
+delay outside the partition, counted from the mean clock arrival, and every
+minimum is 0, so hold is checked against a change at the clock edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 16 52
+
+   * - pins
+     - budget
+     - origin
+   * - ``req_*``, ``rsp_*``
+     - input 660 ps
+     - 560 ps at the top's pins and 100 ps for the top's longest route, about
+       300 um for link 0 and link 3, which leaves 555 ps inside after the
+       35 ps uncertainty
+   * - ``rec_ready``, ``time_now``, ``rb_req``, ``rb_we``, ``rb_addr``,
+       ``rb_wdata``, MBIST broadcast, ``link_hold``, ``core_rst_n``,
+       ``link_id``, ``scan_in``
+     - input 400 ps
+     - each leaves a top register in the hub or the spine, and the budget
+       covers clock to output and up to 300 um of repeated wire
+   * - ``rec_valid``, ``rec_data``, ``viol_inc``, ``rb_ack``, ``rb_rdata``,
+       ``bist_res_out``, ``scan_out``
+     - output 800 ps
+     - each leaves a partition register for a top register, and the longest
+       crossing of the L (link 7 to the hub) is about 330 um
+
+
+Power and drop
+==============
+
+Static drop is linear in the load current, so the specification's 3% per rail
+at 1.25 times the peak workload equals 2.4% at the peak workload. The peak
+workload runs all eight links at four messages per cycle in different banks
+with both histograms of every partition updating in every cycle. The drop is
+judged at the SS corner (0.63 V), where the targets are stated, and the drops
+of the two levels add.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - level
+     - share
+     - drop at 0.63 V
+   * - partition (M1 to M6 grid)
+     - 0.4%
+     - 2.5 mV
+   * - top (M8 and M9 from the bumps, down to the partition pins on M6)
+     - 2.0%
+     - 12.6 mV
+   * - sum at the peak workload
+     - 2.4%
+     - 15.1 mV
+   * - at 1.25 times the peak
+     - 3.0%
+     - 18.9 mV
+
+SRAM power for the drop analysis is taken as 2.0 mW per ``fakeregfile_128x64``
+and 1.2 mW per ``fakeregfile_64x64``, which is 19.6 mW per partition and
+156.8 mW for the 88 macros. Over the estimated partition outline this is
+1.6 W/mm\ :sup:`2` from the SRAMs alone. These figures are estimates, because
+the macros have a typical view only. The M8 and M9 straps run under every bump,
+bumps are modelled as pad-area sources, and the strap widths are set in the
+power grid script from this budget.
+
+
+Clock tree and skew
+===================
+
+The core clock enters on the notch edge, and its trunk runs along the spine
+and the notch strip to each partition's clock pin on its north edge. The
+branch to links 0 and 3 rises through the channel between them. The skew limit
+through the hierarchy is 100 ps and is shared out as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - part
+     - design target
+   * - partition tree (its own limit is 80 ps)
+     - 60 ps
+   * - trunk between partition clock pins
+     - 20 ps
+   * - top's own registers and the error of the partition's timing view
+     - 20 ps
+
+The project's own script measures the skew on the flat final netlist. The
+SRAM views are timed with a 10% derate, twice the 5% OCV, because they have a
+typical corner only.
+
+
+Verification
+============
+
+The Python reference model (``model/``) follows this specification. The tag
+protocol and the table pipeline are model-checked in Murphi (``make model``).
+The pipeline model cuts the table to 2 banks of 2 rows and an input queue of
+2 groups, and leaves out time, MBIST, ``link_hold``, the record FIFO and the
+histograms.
+
+The self-checking top-level testbench has these runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - run
+     - what it must check
+   * - ``test=workload``
+     - sustained rate of four messages per link per cycle in different banks,
+       printed as ``FIGURE msgs_per_kcycle`` (at least 4,000 per link), and
+       the activity for power
+   * - ``test=violations``
+     - every class and record field against the model, one record per cycle,
+       overflow counting
+   * - ``test=latency``
+     - input to record latency of exactly 7 cycles
+   * - ``test=hist_read``
+     - histogram reads during the sustained workload, the acknowledge bound,
+       bin totals and the two-word read
+   * - ``test=timeout``
+     - response and sweep timeouts, lost responses under traffic, stamps
+       newer than ``time_now``
+   * - ``test=resets``
+     - each reset alone and together at its minimum length, in mid-traffic,
+       the ready time and an access in the first cycle after each reset
+   * - ``test=tap_mbist``
+     - TAP instructions, MBIST with a planted fault, a run started with
+       traffic and records queued, and a run stopped by a TAP reset
