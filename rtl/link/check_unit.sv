@@ -79,6 +79,7 @@ module check_unit (
     logic        live;
     logic        opcode_differs;
     logic        length_differs;
+    logic [31:0] oldest;
     logic [31:0] difference;
     logic [31:0] latency;
     logic [31:0] shifted;
@@ -88,10 +89,16 @@ module check_unit (
     assign opcode_differs = chk_msg[S][29:24] != chk_entry[S][29:24];
     assign length_differs = chk_msg[S][23:16] != chk_entry[S][23:16];
 
+    // Latency over the limit is found against oldest = stamp - limit - 1, taken a
+    // cycle early, so that the compare runs beside the subtract and not after it.
+    always_ff @(posedge clk) begin
+      oldest <= slot_data[72*S+40 +: 32] + {2'b11, ~timeout_limit};
+    end
+
     // a stamp newer than the entry's gives latency 0
     assign difference = chk_msg[S][71:40] - chk_entry[S][61:30];
     assign latency    = difference[31] ? 32'h0 : difference;
-    assign late       = latency > {2'b00, timeout_limit};
+    assign late       = !difference[31] && signed'(oldest - chk_entry[S][61:30]) >= 0;
 
     assign slot_no_request[l] = chk_valid[S] && !chk_entry[S][63];
     assign slot_opcode[l]     = live && opcode_differs;

@@ -31,6 +31,7 @@ module link_ingress (
   logic         in_clk;
   logic         in_hold;
   logic         in_load;
+  logic         in_enable;
 
   logic [3:0]   queue_mask [DEPTH];
   logic [287:0] queue_data [DEPTH];
@@ -51,6 +52,7 @@ module link_ingress (
   logic [4:0]   flush_count;
   logic [2:0]   refused_count;
   logic [6:0]   drop_total;
+  logic [2:0]   drop_now;
   logic [5:0]   drop_pending;
 
   assign arrive_valid = {rsp_valid, req_valid};
@@ -73,9 +75,11 @@ module link_ingress (
   assign in_load = ready && !link_hold && !in_hold && !bist_active;
 
   // input register
+  assign in_enable = in_load && arrive_valid != 4'b0000;
+
   clock_gate u_in_gate (
     .clk         (clk),
-    .enable      (in_load),
+    .enable      (in_enable),
     .test_enable (scan_en),
     .gated_clk   (in_clk)
   );
@@ -140,9 +144,17 @@ module link_ingress (
 
   // drop count
   // Messages thrown away when MBIST starts can exceed four in one cycle, so the
-  // surplus waits in drop_pending and leaves at up to four per cycle.
-  assign arrive_count  = count_ones(arrive_valid);
-  assign refused_count = in_load ? 3'd0 : arrive_count;
+  // surplus waits in drop_pending and leaves at up to four per cycle. Refused
+  // arrivals are counted a cycle late to keep the message inputs off the adders.
+  assign arrive_count = count_ones(arrive_valid);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      refused_count <= 3'd0;
+    end else begin
+      refused_count <= in_load ? 3'd0 : arrive_count;
+    end
+  end
 
   always_comb begin
     flush_count = 5'd0;
@@ -155,13 +167,15 @@ module link_ingress (
   end
 
   assign drop_total = {1'b0, drop_pending} + {4'b0000, refused_count} + {2'b00, flush_count} + {4'b0000, kill_count};
-  assign drop_add   = drop_total > 7'd4 ? 3'd4 : drop_total[2:0];
+  assign drop_now   = drop_total > 7'd4 ? 3'd4 : drop_total[2:0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       drop_pending <= 6'd0;
+      drop_add     <= 3'd0;
     end else begin
-      drop_pending <= 6'(drop_total - {4'b0000, drop_add});
+      drop_pending <= 6'(drop_total - {4'b0000, drop_now});
+      drop_add     <= drop_now;
     end
   end
 

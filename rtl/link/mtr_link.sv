@@ -58,11 +58,12 @@ module mtr_link (
 
   logic [7:0]   sweep_read;
   logic [55:0]  sweep_row;
-  logic [7:0]   expire;
-  logic [7:0]   rd_sweep;
+  logic [7:0]   rd_hit;
+  logic [31:0]  time_late;
+  logic [31:0]  threshold;
   logic [55:0]  rd_row;
   logic [511:0] rd_entry;
-  logic [319:0] rd_entry_head;
+  logic [303:0] rd_entry_head;
   logic [7:0]   sweep_hit;
   logic [255:0] sweep_age;
   logic [47:0]  sweep_opcode;
@@ -141,12 +142,13 @@ module mtr_link (
       .sweep_read     (sweep_read[b]),
       .sweep_row      (sweep_row[7*b +: 7]),
       .slot_fields    (slot_fields),
-      .expire         (expire[b]),
+      .time_late      (time_late),
+      .threshold      (threshold),
       .clear_active   (clear_active),
       .clear_row      (clear_row),
-      .rd_sweep       (rd_sweep[b]),
       .rd_row         (rd_row[7*b +: 7]),
       .rd_entry       (rd_entry[64*b +: 64]),
+      .rd_hit         (rd_hit[b]),
       .bist_mode      (bist_mode),
       .bist_we        (bist_we),
       .bist_re        (bist_re),
@@ -159,9 +161,9 @@ module mtr_link (
     );
   end
 
-  // valid, expired, time stamp and opcode of each bank's entry
+  // time stamp and opcode of each bank's entry
   for (genvar b = 0; b < 8; b++) begin : g_head
-    assign rd_entry_head[40*b +: 40] = rd_entry[64*b+24 +: 40];
+    assign rd_entry_head[38*b +: 38] = rd_entry[64*b+24 +: 38];
   end
 
   timeout_sweep u_sweep (
@@ -174,10 +176,11 @@ module mtr_link (
     .bank_read     (bank_read),
     .sweep_read    (sweep_read),
     .sweep_row     (sweep_row),
-    .rd_sweep      (rd_sweep),
     .rd_row        (rd_row),
     .rd_entry      (rd_entry_head),
-    .expire        (expire),
+    .rd_hit        (rd_hit),
+    .time_late     (time_late),
+    .threshold     (threshold),
     .hit           (sweep_hit),
     .hit_age       (sweep_age),
     .hit_opcode    (sweep_opcode),

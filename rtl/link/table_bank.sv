@@ -8,12 +8,13 @@ module table_bank (
   input  logic         sweep_read,
   input  logic [6:0]   sweep_row,
   input  logic [247:0] slot_fields,
-  input  logic         expire,
+  input  logic [31:0]  time_late,
+  input  logic [31:0]  threshold,
   input  logic         clear_active,
   input  logic [6:0]   clear_row,
-  output logic         rd_sweep,
   output logic [6:0]   rd_row,
   output logic [63:0]  rd_entry,
+  output logic         rd_hit,
   input  logic         bist_mode,
   input  logic         bist_we,
   input  logic         bist_re,
@@ -33,6 +34,7 @@ module table_bank (
   logic [63:0] wdata;
 
   logic        rd_message;
+  logic        rd_sweep;
   logic [1:0]  rd_slot;
   logic [61:0] rd_fields;
 
@@ -40,6 +42,13 @@ module table_bank (
   logic [6:0]  last_row;
   logic [63:0] last_data;
   logic        forward;
+  logic        expire;
+
+  // Valid, not yet expired, and older than the limit. The age is checked against
+  // threshold = time - limit - 1 so that one carry chain follows the macro output.
+  function automatic logic aged(input logic [33:0] head, input logic [31:0] now, input logic [31:0] oldest);
+    aged = head[33] && !head[32] && signed'(now - head[31:0]) >= 0 && signed'(oldest - head[31:0]) >= 0;
+  endfunction
 
   // read port
   assign ren   = msg_read || sweep_read;
@@ -86,11 +95,15 @@ module table_bank (
   assign forward  = last_wen && last_row == rd_row;
   assign rd_entry = forward ? last_data : rdata;
 
+  // sweep timeout, checked on both sources ahead of the forwarding select
+  assign expire = forward ? aged(last_data[63:30], time_late, threshold) : aged(rdata[63:30], time_late, threshold);
+  assign rd_hit = rd_sweep && expire;
+
   // next entry
   assign rd_fields = slot_fields[62*rd_slot +: 62];
 
   always_comb begin
-    wen   = rd_message || (rd_sweep && expire);
+    wen   = rd_message || rd_hit;
     waddr = rd_row;
     wdata = {!rd_slot[1], 1'b0, rd_fields};
     if (rd_sweep) begin

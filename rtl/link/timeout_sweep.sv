@@ -8,10 +8,11 @@ module timeout_sweep (
   input  logic [7:0]   bank_read,
   output logic [7:0]   sweep_read,
   output logic [55:0]  sweep_row,
-  input  logic [7:0]   rd_sweep,
   input  logic [55:0]  rd_row,
-  input  logic [319:0] rd_entry,
-  output logic [7:0]   expire,
+  input  logic [303:0] rd_entry,
+  input  logic [7:0]   rd_hit,
+  output logic [31:0]  time_late,
+  output logic [31:0]  threshold,
   output logic [7:0]   hit,
   output logic [255:0] hit_age,
   output logic [47:0]  hit_opcode,
@@ -23,8 +24,6 @@ module timeout_sweep (
 );
 
   logic [31:0] time_early;
-  logic [31:0] time_late;
-  logic [31:0] threshold;
   logic [6:0]  pointer [8];
   logic        sweep_on;
 
@@ -52,8 +51,7 @@ module timeout_sweep (
   assign ready    = !clear_active && !bist_active;
   assign sweep_on = sweep_enable && ready;
 
-  // Age is checked against threshold = time - limit - 1 so that the check needs one
-  // carry chain after the macro output instead of a subtract followed by a compare.
+  // time base of the age check
   always_ff @(posedge clk) begin
     time_early <= time_now;
     time_late  <= time_early;
@@ -61,11 +59,6 @@ module timeout_sweep (
   end
 
   for (genvar b = 0; b < 8; b++) begin : g_bank
-    logic        live;
-    logic [31:0] stamp;
-    logic [31:0] age;
-    logic        over;
-
     // pointer moves on only when the bank gave its read port to the sweep
     assign sweep_read[b]        = sweep_on && !bank_read[b];
     assign sweep_row[7*b +: 7]  = pointer[b];
@@ -78,24 +71,18 @@ module timeout_sweep (
       end
     end
 
-    // age check in the read cycle
-    assign live      = rd_entry[40*b+39] && !rd_entry[40*b+38];
-    assign stamp     = rd_entry[40*b+6 +: 32];
-    assign age       = time_late - stamp;
-    assign over      = signed'(threshold - stamp) >= 0;
-    assign expire[b] = live && over && !age[31];
-
+    // timeout record of the sweep
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         hit[b] <= 1'b0;
       end else begin
-        hit[b] <= rd_sweep[b] && expire[b];
+        hit[b] <= rd_hit[b];
       end
     end
 
     always_ff @(posedge clk) begin
-      hit_age[32*b +: 32]   <= age;
-      hit_opcode[6*b +: 6]  <= rd_entry[40*b +: 6];
+      hit_age[32*b +: 32]   <= time_late - rd_entry[38*b+6 +: 32];
+      hit_opcode[6*b +: 6]  <= rd_entry[38*b +: 6];
       hit_row[7*b +: 7]     <= rd_row[7*b +: 7];
     end
   end
