@@ -42,8 +42,8 @@ module record_fifo (
     end
   end
 
-  // The collar takes the macro one cycle after bist_mode rises and gives it
-  // back one cycle after it falls, so the FIFO stays flushed over both edges.
+  // The flush follows the same registered copy of bist_mode as the collar, so
+  // the FIFO lets go of the macro in exactly the cycles that the test owns it.
   logic mode_q;
   logic flush;
 
@@ -55,7 +55,7 @@ module record_fifo (
     end
   end
 
-  assign flush = bist_mode | mode_q | clear_active;
+  assign flush = mode_q | clear_active;
 
   // The oldest record is read ahead and waits on the macro output, which holds
   // while ren is low. level counts it together with the unread words.
