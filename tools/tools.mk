@@ -1,0 +1,17 @@
+SYNTH := gatesyn
+PNR := laypnr
+SIM4 := poppy
+EQUIV := eqcheck
+
+TOOL_THREADS ?= $(THREADS)
+
+# synthesis runs its own Tcl script: level, output folder, threads, then the sources
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_RUN = $(SYNTH) $(SYNTH_SCRIPT)
+
+# place and route takes OpenROAD scripts and ends with them
+PNR_RUN = $(PNR) -exit -no_init -no_splash -threads $(TOOL_THREADS)
+PNR_HOOKS := tools/hooks
+
+SIM4_RUN = $(SIM4) sim
+EQUIV_RUN = $(EQUIV) --config
