@@ -8,15 +8,15 @@ module reset_sync (
   logic stage1;
   logic stage2;
 
-  // The kit has no scan flop with an asynchronous clear, so both edges of the
-  // reset go through the two flops. Assertion shows two clocks after it is
+  // the kit has no scan flop with an asynchronous clear, so both edges of the
+  // reset go through the two flops. assertion shows two clocks after it is
   // sampled, well inside the minimum reset length, and release is synchronized.
   always_ff @(posedge clk) begin
     stage1 <= rst_n_async;
     stage2 <= stage1;
   end
 
-  // ate drives reset directly in test mode
+  // tester drives reset directly in test mode
   assign rst_n_sync = test_mode ? rst_n_async : stage2;
 
 endmodule

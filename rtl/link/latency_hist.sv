@@ -67,7 +67,7 @@ module latency_hist (
   assign read_enable = register_take | update_take;
   assign read_bin    = register_take ? wanted_bin : upd_bin;
 
-  // write port: clear pass rows first, then the update in OUT
+  // write port, clear pass first
   logic        out_valid;
   logic [5:0]  out_bin;
   logic        fill_q;
@@ -87,8 +87,8 @@ module latency_hist (
   assign write_bin    = clear_write ? clear_row[5:0] : out_bin;
   assign write_data   = clear_write ? 64'd0 : count;
 
-  // The macro returns old data when a read meets the write of the same edge,
-  // so the word written at the last edge replaces the read data of that bin.
+  // the macro returns old data when a read meets the write of the same edge,
+  // so the word written at the last edge replaces the read data of that bin
   always_ff @(posedge clk) begin
     fill_q    <= write_enable & (write_bin == read_bin);
     written_q <= write_data;

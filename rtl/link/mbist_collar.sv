@@ -47,7 +47,7 @@ module mbist_collar #(
     clear_q <= bist_clear;
   end
 
-  // March addresses past the end of a 64-word macro are skipped
+  // march addresses past the end of a 64-word macro are skipped
   logic in_range;
 
   if (ADDR_WIDTH < 7) begin : g_short

@@ -42,8 +42,8 @@ module record_fifo (
     end
   end
 
-  // The flush follows the same registered copy of bist_mode as the collar, so
-  // the FIFO lets go of the macro in exactly the cycles that the test owns it.
+  // the flush follows the same registered copy of bist_mode as the collar, so
+  // the fifo lets go of the macro in exactly the cycles that the test owns it
   logic mode_q;
   logic flush;
 
@@ -57,8 +57,8 @@ module record_fifo (
 
   assign flush = mode_q | clear_active;
 
-  // The oldest record is read ahead and waits on the macro output, which holds
-  // while ren is low. level counts it together with the unread words.
+  // the oldest record is read ahead and waits on the macro output, which holds
+  // while ren is low. level counts it together with the unread words
   logic        head_valid;
   logic [63:0] head_data;
   logic [6:0]  stored;
@@ -115,7 +115,7 @@ module record_fifo (
     end
   end
 
-  // lost records, counted without rec_ready because a full FIFO never bypasses
+  // lost records, counted without rec_ready because a full fifo never bypasses
   logic [11:0] lost;
   logic [3:0]  lost_count;
 
