@@ -1,0 +1,184 @@
+==========================
+Bilaspur-MTR design review
+==========================
+
+The architecture was reviewed before design work by working concrete cases
+through it and recomputing its budgets. Each finding keeps its failing case,
+its severity, the fix made or the reason for none, and the testbench run or
+flow run that must show the case. Results are kept in the run records.
+
+.. list-table:: Findings on the architecture
+   :header-rows: 1
+   :widths: 5 8 32 33 22
+
+   * - #
+     - severity
+     - failing case
+     - resolution
+     - covered by
+   * - R1
+     - high
+     - SRAMs are not reset. After a core reset the sweep and the first
+       messages read unknown or stale entries, so ``rec_valid`` and
+       ``viol_inc`` go unknown in four-state simulation. From an all-ones start
+       the first request on every tag is a duplicate, and up to 1,024 false
+       timeouts follow. A core reset alone in mid-traffic leaves old entries
+       that later time out.
+     - A clear pass after every core reset and every MBIST run writes every
+       table row invalid and every bin zero in 128 cycles. Messages are
+       dropped and counted until it ends, and the first message is accepted
+       132 cycles after ``core_rst_n`` rises.
+     - ``test=resets``, the four-state reset simulation, gate-level runs from
+       all ones
+   * - R2
+     - high
+     - A register read of a histogram bin waited for a free read port. The
+       peak workload updates both lanes in every cycle, so the read never
+       completed, ``reg_ack`` never rose, and every later access was blocked.
+     - The read waits at most 8 cycles and then takes the port. The update it
+       displaces is not applied and is counted in ``HIST_LOST0`` or
+       ``HIST_LOST1``. The partition acknowledges within 11 cycles and the top
+       within 20 ``cfg_clk`` cycles.
+     - ``test=hist_read``
+   * - R3
+     - high
+     - The sweep used only a bank's idle read slots. With 4 banks at the
+       rated load no bank is ever idle, and with 8 banks traffic held on banks
+       0 to 3 leaves half the table unswept, so a lost response is never
+       reported.
+     - The sweep has a pointer per bank (per macro with 4 banks), and
+       ``BANKS`` is 4 or 8. The specification states the sweep period under
+       rated traffic and that traffic reading one bank in every cycle delays
+       that bank's timeouts for as long as it lasts, within the range rule.
+     - Murphi pipeline model, ``test=timeout``
+   * - R4
+     - medium
+     - The record FIFO was read at the edge that writes it, so an empty FIFO
+       returned the slot's old record, and the planned latency of 8 or 9
+       cycles was really 9 or 10.
+     - The record bypasses the FIFO into the output register when the FIFO is
+       empty. The pipeline was recounted to 7 cycles at the top's pins, 5
+       under the limit of 12.
+     - ``test=latency``
+   * - R5
+     - medium
+     - MBIST took the macros from a live pipeline. FIFO pointers sent March
+       data as records, table reads of March data raised false violations,
+       half the valid bits could be set after the run, and a TAP reset in
+       mid-run left a half-written March element.
+     - While MBIST owns the macros, messages are dropped and counted,
+       messages in flight are dropped with them, and no record is made. The
+       clear pass follows every run and every stopped run.
+     - ``test=tap_mbist``
+   * - R6
+     - low
+     - ``BANKS`` of 5 to 7 cannot keep 1,024 entries in 88 macros, and a bank
+       of index mod 6 is not a bit field.
+     - ``BANKS`` is 4 or 8.
+     - first synthesis at 8, a build at 4 only if 8 is far over the estimate
+   * - R7
+     - medium
+     - The drop split of 0.6% to the partition and 1.8% to the top gave the
+       margin to the partition, whose own drop was estimated near 0.2%, while
+       the top was estimated near 2.0%. The drop was also judged at TT,
+       although the targets are stated at SS.
+     - 0.4% to the partition and 2.0% to the top, judged at SS in the locked
+       limits. Bumps are modelled as pad-area sources, and the M8 and M9
+       straps are sized from the budget.
+     - sign-off drop check at both levels, and the project's sum of both
+       levels' worst drops
+   * - R8
+     - medium
+     - The locked port budgets covered only the functional and MBIST modes, so
+       a capture-mode SDC could relax the message inputs' minimum delay and
+       hide hold misses at FF.
+     - Every top port budget is locked in all four modes.
+     - sign-off constraint and slack checks in shift and capture at SS and FF
+   * - R9
+     - medium
+     - The skew split of 80 ps for the partition and 20 ps for the trunk left
+       nothing for the top's own registers or for the error of the
+       partition's timing view (25 to 40 ps).
+     - The partition tree is designed to 60 ps and the trunk to 20 ps, and
+       20 ps is kept for the top's registers and the view error.
+     - the project's flat skew measurement on the final netlists
+   * - R10
+     - low
+     - The cap of about 160 partition signal pins did not hold, since
+       records, time and a 32-bit register bus already came to about 175.
+     - The specification counts 208 north and 324 south pins, and the channel
+       plan counts the wires of every strip against its tracks, none above
+       51%. The register bus keeps 32 data bits each way because the strips
+       have room for them.
+     - floorplan check in CI (pin sides and counts), global-route overflow at
+       the top
+   * - R11
+     - high
+     - The cell limits of 52,000 and 28,000 are twice the estimates, and
+       sign-off allows 1.5 times the planned size, so a design at three times
+       the estimate would pass.
+     - Not changed. The counts are estimates, synthesis settings alone move
+       them by half, and the limit is a ceiling against gross growth. Every
+       synthesis reports its count against 26,000 and 14,000, and ``BANKS``
+       is set to come nearest.
+     - size figure at every synthesis, in the README's table of targets
+
+.. list-table:: Findings on later changes
+   :header-rows: 1
+   :widths: 5 8 32 33 22
+
+   * - #
+     - severity
+     - failing case
+     - resolution
+     - covered by
+   * - R12
+     - high
+     - The sweep freed an entry once it timed out. A late response was then
+       reported or missed depending on where the sweep stood. After the
+       sweep it found no entry and raised a false ``NO_REQUEST``, and before
+       the sweep it retired normally with no timeout.
+     - A response's latency is checked against the limit too, and the sweep
+       marks the entry expired instead of freeing it. An expired entry is
+       retired silently, so a late response gives exactly one ``TIMEOUT``
+       either way.
+     - ``test=timeout``
+   * - R13
+     - medium
+     - Records queued in the FIFO when MBIST starts would be overwritten by
+       March data and later sent as records.
+     - The FIFO is flushed when MBIST takes the macros, its records are
+       counted in ``OVERFLOW_COUNT``, and it is not read until the clear pass
+       after the run ends. A record already in the output register is kept.
+     - ``test=tap_mbist``
+   * - R14
+     - medium
+     - With ``core_clk`` and ``cfg_clk`` declared asynchronous in every mode,
+       the scan paths between the two trees were untimed, so hold misses in
+       shift and capture would not be seen.
+     - In shift and capture the two clocks come from one source in phase,
+       within 100 ps at the pins, and every path between them is timed. A
+       lockup latch is placed where a chain changes tree.
+     - sign-off slack in shift and capture at SS and FF, scan shift
+       simulation through every chain
+   * - R15
+     - high
+     - A new entry whose stamp is slightly newer than ``time_now`` looks
+       almost 2\ :sup:`32` units old to the sweep and times out at once.
+     - An age or latency with bit 31 set counts as zero. The rule limit +
+       sweep interval < 2\ :sup:`31` keeps every real age below bit 31.
+     - ``test=timeout``
+   * - R16
+     - medium
+     - Nothing marked the empty half of a 128-bit beat, so a beat with one
+       record could not be told from one whose second record was all zeros.
+     - Bit 63 of every record is its valid bit, the first record is in the
+       low half, and an empty half is all zeros.
+     - ``test=violations``
+   * - R17
+     - low
+     - A 64-bit bin read as two 32-bit words could tear when an update fell
+       between the two reads.
+     - The low-word read saves the high word from the same SRAM access, and
+       the high-word read returns the saved value.
+     - ``test=hist_read``
