@@ -11,7 +11,7 @@ flow run that must show the case. Results are kept in the run records.
    :header-rows: 1
    :widths: 5 8 32 33 22
 
-   * - #
+   * - no.
      - severity
      - failing case
      - resolution
@@ -127,7 +127,7 @@ flow run that must show the case. Results are kept in the run records.
    :header-rows: 1
    :widths: 5 8 32 33 22
 
-   * - #
+   * - no.
      - severity
      - failing case
      - resolution
