@@ -723,8 +723,9 @@ is no boundary register, because the chip's pad ring owns it.
      -
 
 The IDCODE is ``{version 0x1, part 0x4D54, manufacturer, 1}``. The
-manufacturer field is a parameter of ``mtr_top``, 0x000 until chip
-integration sets it.
+manufacturer field is the ``MANUFACTURER`` parameter of the TAP module
+(``jtag_tap``). ``mtr_top`` itself has no parameters, and the field stays
+0x000 until chip integration names its code for a build.
 
 
 Memory BIST
