@@ -1,0 +1,225 @@
+==============================
+Bilaspur-MTR integration notes
+==============================
+
+``mtr_top`` is delivered as one hardened L-shaped block with the eight link
+partitions inside it. The capture controller fills the notch at the northeast
+corner and connects on the notch edges. The decoders deliver the link messages
+on the south and west edges. The block routes M1 to M7 and takes its supply
+on M8 and M9 from bumps at 50 um pitch over the whole L. The estimated outline
+is 487.6 x 402.4 um with a notch of 243.8 x 201.2 um, and the delivered LEF
+gives the final figure.
+
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 16 14 40
+
+   * - mode
+     - ``core_clk``
+     - ``cfg_clk``
+     - ``tck``
+     - relation
+   * - ``func``
+     - 800 MHz
+     - 200 MHz
+     - 50 MHz
+     - asynchronous to each other
+   * - ``mbist``
+     - 800 MHz
+     - 200 MHz
+     - 50 MHz
+     - asynchronous to each other, the run controlled from the TAP
+   * - ``shift``
+     - 100 MHz
+     - 100 MHz
+     - 50 MHz
+     - ``core_clk`` and ``cfg_clk`` from one source, in phase within 100 ps
+       at the pins, ``tck`` asynchronous
+   * - ``capture``
+     - 100 MHz
+     - 100 MHz
+     - 50 MHz
+     - as in shift
+
+The block has no clock mux or divider. The chip drives each clock pin at the
+frequency of the mode, and must give ``core_clk`` and ``cfg_clk`` one source
+in shift and capture, because the block times every path between them there.
+Both clocks must run while their resets are low, since every reset in the core
+and cfg domains is synchronous.
+
+
+Resets
+======
+
+``core_rst_n``, ``cfg_rst_n`` and ``trst_n`` are asynchronous and active low.
+The block synchronizes the first two itself. Their minimum lengths, the ready
+time after ``core_rst_n`` and the effect of each reset alone are given in the
+specification, section Resets. ``tms`` must be 1 while ``trst_n`` rises, which
+the pad ring's pull-up gives when no tester drives it. With ``test_mode`` at 1
+the reset synchronizers are bypassed, and the tester controls the core and cfg
+resets directly.
+
+The resets may be applied in any order and alone. A software sequence after
+power-up releases ``cfg_rst_n`` and ``core_rst_n``, waits until
+``STATUS.core_ready`` reads 1 and every partition's ``LINK_STATUS.ready``
+reads 1, and then sets ``TIMEOUT_LIMIT`` and ``LINK_CTRL`` if their reset
+values do not suit.
+
+
+Pins and port budgets
+=====================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 54
+
+   * - pins
+     - edge
+   * - ``msg0_*``, ``link_scan_in[15:0]``, ``link_scan_out[15:0]``
+     - west, at the spine and along link 0's partition
+   * - ``msg1_*`` to ``msg7_*`` with their ``link_scan_*`` bits
+     - south, in link order under each link's partition, link 3 under the
+       east 40 um of column 1
+   * - ``rec_valid``, ``rec_data``, ``rec_ready``, ``time_in``
+     - notch, west side (the hub's east edge)
+   * - ``reg_*``, ``core_clk``, ``cfg_clk``, ``core_rst_n``, ``cfg_rst_n``
+     - notch, south side, near the inner corner
+   * - ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``
+     - west
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - north, above the hub
+
+The budgets below hold in all four modes at both corners. Each is the delay
+outside the block, counted from the clock at the block's pin, with a minimum
+of 0. Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output drives
+5 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 36
+
+   * - ports
+     - clock
+     - budget
+   * - ``msg*``, ``time_in``, ``rec_ready``
+     - ``core_clk``
+     - input 560 ps
+   * - ``rec_valid``, ``rec_data``
+     - ``core_clk``
+     - output 500 ps
+   * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
+     - ``cfg_clk``
+     - input 2.2 ns
+   * - ``reg_ack``, ``reg_rdata``
+     - ``cfg_clk``
+     - output 2.2 ns
+   * - ``tdi``, ``tms``
+     - ``tck``
+     - input 8 ns
+   * - ``tdo``
+     - ``tck``
+     - output 7 ns, counted from the rising edge
+
+Setup uncertainty is 35 ps and hold uncertainty 8 ps on every clock, with 5%
+OCV, at SS (0.63 V, 100 C) for setup and hold and at FF for hold. The unread
+message bits (time stamp bits 47 to 32 and the reserved byte of every message)
+are pins with no load.
+
+
+Power
+=====
+
+The block takes VDD and VSS from bumps at 50 um pitch over the whole L,
+through straps on M8 and M9 under every bump. Its share of the static drop is
+2.0% per rail at SS for the top's own grid and 0.4% inside each partition, so
+2.4% in all at the peak workload, which is 3% at 1.25 times that workload.
+Drop outside the bumps is the chip's. SRAM power in the analysis is an
+estimate (2.0 mW per ``fakeregfile_128x64`` and 1.2 mW per
+``fakeregfile_64x64``, 156.8 mW for the 88 macros), because the macros have a
+typical view only.
+
+
+Hand-off views
+==============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - view
+     - contents
+   * - GDS
+     - ``mtr_top`` with the eight partitions merged in
+   * - LEF
+     - ``mtr_top`` abstract with its pins on the edges above, and the
+       ``mtr_link`` abstract for flat checks
+   * - Liberty
+     - ``mtr_top`` and ``mtr_link`` timing views at SS, FF and TT
+   * - netlist
+     - final Verilog of both levels, with scan stitched
+   * - SPEF
+     - both levels at each corner
+   * - SDC
+     - ``func``, ``mbist``, ``shift`` and ``capture`` for both levels
+   * - TAP instruction table
+     - the specification, section TAP
+   * - chain list
+     - every scan chain of both levels with its ports and length
+   * - test results
+     - scan shift simulation through every chain and the MBIST simulation,
+       both on the final netlists
+
+Timing figures that pass through an SRAM rest on its typical view with a 10%
+derate, and are estimates.
+
+
+Test from the TAP
+=================
+
+MBIST
+-----
+
+1. Optionally set ``SCAN_CTRL`` to 1 (``hold_links``), so that the links are
+   quiet when the run starts.
+2. Write ``MBIST_CTRL`` with bit 0 at 1. A change from 0 to 1 starts the
+   run.
+3. Wait about 2,010 core cycles, then capture ``MBIST_CTRL`` until bit 1
+   (done) reads 1.
+4. Capture and shift out all 706 bits of ``MBIST_RESULT``. Bit 705 is done,
+   bit 704 is pass, and the per-macro results are laid out in the
+   specification, section Memory BIST.
+5. Write ``MBIST_CTRL`` with bit 0 at 0, and ``SCAN_CTRL`` with 0.
+
+The partitions run a clear pass after the run and take messages again 128
+core cycles after it ends. Writing bit 0 to 0 during a run, or a TAP reset,
+stops the run, and the clear pass follows in the same way.
+
+Scan
+----
+
+Scan uses ``test_mode`` at 1, with ``scan_en`` at 1 to shift and 0 to
+capture, and ``core_clk`` and ``cfg_clk`` at 100 MHz from one source. The
+block has 8 top chains on ``scan_in`` and ``scan_out`` and 16 chains per
+partition on ``link_scan_in`` and ``link_scan_out``, bit 16 *L* + *c* for
+chain *c* of partition *L*. Chains at each level are balanced within one
+flip-flop. The SRAMs keep their contents while shifting, and the TCK domain
+is not on the chains, so the TAP can be used between scan loads.
+
+
+What the chip owns
+==================
+
+* The boundary register and the instructions that use it (EXTEST,
+  SAMPLE/PRELOAD). This block selects ``BYPASS`` for every instruction code it
+  does not use, those codes included.
+* The output enable of ``tdo``. The block drives ``tdo`` to 0 outside
+  Shift-IR and Shift-DR and has no enable output.
+* Pull-ups on ``tms``, ``tdi`` and ``trst_n``, and the pads themselves.
+* The IDCODE manufacturer code, which is 0x000 until the chip names its own.
+* Clock sources and their phase relation in the scan modes, and reset timing
+  at the pads.
+* Bumps, the supply outside the block and its share of the drop.
