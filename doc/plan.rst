@@ -29,7 +29,7 @@ built in ASAP7 for an 800 MHz core clock as two levels. The link partition
      - 14,000 of its own
      - none of its own
 
-The design holds 222,000 cells and 88 macros in all. Each partition contains
+The design is estimated at 222,000 cells and holds 88 macros. Each partition contains
 the outstanding table of its link (eight banks of 128 entries), two latency
 histograms, a record FIFO and its own registers. The top merges the eight
 record streams into one 128-bit stream, distributes the time stamp, counts
@@ -112,7 +112,7 @@ because no ASAP7 scan flip-flop has an asynchronous clear. ``core_rst_n``,
 reaches every partition's ``core_rst_n`` pin and the top's own core logic at
 the same depth of four cycles. ``cfg_rst_n`` passes a two-flop synchronizer on
 ``cfg_clk``. Both synchronizers carry assertion and release through their
-flops, so a reset acts two cycles after it is sampled. With ``test_mode`` at 1
+flops, so each delays both edges of its reset by two cycles. With ``test_mode`` at 1
 the synchronizers are bypassed, and the tester drives the reset directly. The
 TAP resets asynchronously on ``trst_n``, and the TCK domain is kept out of the
 scan chains so that the TAP stays in control of test.
@@ -323,10 +323,14 @@ A message issues from SCH when no earlier message of its group that is still
 pending uses its bank. A group whose messages share a bank therefore holds SCH
 for as many cycles as the most messages it has in one bank. Messages in one
 bank keep slot order, and messages in different banks may issue in different
-cycles. Newer groups wait in an input queue of four groups. A cycle without a
-valid message takes no place in the queue. A group that finds the queue full
-is dropped, and each of its valid messages is counted in ``DROP_COUNT``. Each
-extra SCH cycle adds one cycle to the record latency.
+cycles. A group that cannot issue completely in its first SCH cycle moves
+into an input queue of four places and stays there until its last message
+issues. Later groups wait behind it in the queue, and one more waits in the
+input register when the queue is full. A group that arrives while the queue
+is full and the input register holds a waiting group is dropped at the pins,
+and each of its valid messages is counted in ``DROP_COUNT``. A cycle without a
+valid message takes no place. Each extra SCH cycle adds one cycle to the
+record latency of the messages behind it.
 
 
 Rules
@@ -334,8 +338,9 @@ Rules
 
 Ages and latencies are computed modulo 2\ :sup:`32` as
 ``d = (later - earlier) mod 2^32``. When bit 31 of ``d`` is set, ``d`` is
-taken as 0, because the earlier stamp is then newer than the later one. Each
-message has exactly one outcome.
+taken as 0, because the earlier stamp is then newer than the later one. An
+entry is live when it is valid and not expired. Each message has exactly one
+outcome.
 
 .. list-table::
    :header-rows: 1
@@ -347,12 +352,12 @@ message has exactly one outcome.
      - entry after
      - histogram
    * - request
-     - not valid, or expired
+     - not live
      - none
      - new entry
      - none
    * - request
-     - valid
+     - live
      - ``DUPLICATE_TAG``
      - new entry
      - none
@@ -367,27 +372,27 @@ message has exactly one outcome.
      - not valid
      - none
    * - response
-     - valid, opcode differs
+     - live, opcode differs
      - ``OPCODE_MISMATCH``
      - not valid
      - none
    * - response
-     - valid, length differs
+     - live, length differs
      - ``LENGTH_MISMATCH``
      - not valid
      - none
    * - response
-     - valid, latency above the limit
+     - live, latency above the limit
      - ``TIMEOUT``
      - not valid
      - none
    * - response
-     - valid, otherwise
+     - live, otherwise
      - none
      - not valid
      - one count in its lane
    * - sweep
-     - valid, not expired, age above the limit
+     - live, age above the limit
      - ``TIMEOUT``
      - valid and expired
      -
@@ -416,7 +421,7 @@ consecutive cycles meet through the forwarding in RD.
      - response without a valid entry
    * - 2
      - ``DUPLICATE_TAG``
-     - request on a valid entry
+     - request on a live entry
    * - 3
      - ``LENGTH_MISMATCH``
      - response whose length differs
@@ -435,8 +440,8 @@ Timeout sweep
 
 Each bank has a 7-bit sweep pointer. In every cycle in which no message reads
 a bank, the sweep reads the entry under that bank's pointer and moves the
-pointer on. An entry that is valid, not expired and older than the limit gives
-a ``TIMEOUT`` record and is written back with its expired bit set. The sweep
+pointer on. A live entry older than the limit gives a ``TIMEOUT`` record and
+is written back with its expired bit set. The sweep
 write passes through the same RD forwarding as a message write. The sweep is
 off while ``LINK_CTRL.sweep_enable`` is 0, during the clear pass and while
 MBIST owns the macros.
