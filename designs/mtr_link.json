@@ -1,0 +1,68 @@
+{
+ "top": "mtr_link",
+ "files": [
+  "rtl/lib/*.sv",
+  "rtl/link/*.sv"
+ ],
+ "inc": [],
+ "clocks": [
+  {
+   "port": "core_clk",
+   "period_ns": 1.25,
+   "target_ns": 1.25
+  }
+ ],
+ "reset": {
+  "port": "core_rst_n",
+  "active": "low",
+  "sync": true
+ },
+ "bench": {
+  "top": "mtr_tb",
+  "files": [
+   "rtl/top/*.sv",
+   "tb/mtr_tb_pkg.sv",
+   "tb/mtr_tb.sv"
+  ],
+  "inc": [],
+  "data": [
+   "tests/cases"
+  ],
+  "instance": "dut.u_link0",
+  "seconds": 40,
+  "plusargs": [
+   "+test=workload",
+   "+test=latency",
+   "+test=rules",
+   "+test=conflict",
+   "+test=overflow",
+   "+test=timeout",
+   "+test=registers",
+   "+test=resets",
+   "+test=tap",
+   "+test=mbist_fault +sram_fault_path=u_link3.u_bank5 +sram_fault_addr=77 +sram_fault_bit=9"
+  ],
+  "timescale": "1ns/1ps"
+ },
+ "spec": "doc/plan.rst",
+ "model": "model/mtr_model.py",
+ "macros": [
+  "fakeregfile_128x64",
+  "fakeregfile_64x64"
+ ],
+ "platform": "asap7",
+ "flow": {
+  "config": "flow/mtr_link/setup.tcl",
+  "sdc": [
+   "constraints/mtr_link/func.sdc"
+  ]
+ },
+ "goal": {
+  "figure": "logic_cells",
+  "claimed": null
+ },
+ "lineage": {
+  "kind": "own",
+  "documents": []
+ }
+}

@@ -1,0 +1,90 @@
+{
+ "top": "mtr_top",
+ "files": [
+  "rtl/lib/*.sv",
+  "rtl/link/*.sv",
+  "rtl/top/*.sv"
+ ],
+ "inc": [],
+ "clocks": [
+  {
+   "port": "core_clk",
+   "period_ns": 1.25,
+   "target_ns": 1.25
+  },
+  {
+   "port": "cfg_clk",
+   "period_ns": 5.0,
+   "target_ns": 5.0
+  },
+  {
+   "port": "tck",
+   "period_ns": 20.0,
+   "target_ns": 20.0
+  }
+ ],
+ "reset": {
+  "port": "core_rst_n",
+  "active": "low",
+  "sync": false
+ },
+ "bench": {
+  "top": "mtr_tb",
+  "files": [
+   "tb/mtr_tb_pkg.sv",
+   "tb/mtr_tb.sv"
+  ],
+  "inc": [],
+  "data": [
+   "tests/cases"
+  ],
+  "seconds": 40,
+  "plusargs": [
+   "+test=workload",
+   "+test=latency",
+   "+test=rules",
+   "+test=conflict",
+   "+test=overflow",
+   "+test=timeout",
+   "+test=registers",
+   "+test=resets",
+   "+test=tap",
+   "+test=mbist_fault +sram_fault_path=u_link3.u_bank5 +sram_fault_addr=77 +sram_fault_bit=9"
+  ],
+  "timescale": "1ns/1ps"
+ },
+ "spec": "doc/plan.rst",
+ "model": "model/mtr_model.py",
+ "macros": [
+  "fakeregfile_128x64",
+  "fakeregfile_64x64",
+  "mtr_link"
+ ],
+ "platform": "asap7",
+ "flow": {
+  "config": "flow/mtr_top/setup.tcl",
+  "sdc": [
+   "constraints/mtr_top/func.sdc"
+  ]
+ },
+ "goal": {
+  "figure": "logic_cells",
+  "claimed": null
+ },
+ "lineage": {
+  "kind": "own",
+  "documents": []
+ },
+ "more_resets": [
+  {
+   "port": "cfg_rst_n",
+   "active": "low",
+   "sync": false
+  },
+  {
+   "port": "trst_n",
+   "active": "low",
+   "sync": false
+  }
+ ]
+}
