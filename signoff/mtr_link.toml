@@ -2,8 +2,8 @@ include = "signoff/mtr_link.limits.toml"
 design = "designs/mtr_link.json"
 
 [files]
-synth = "build/mtr_link/synth/mtr_link.v"
-def = "build/mtr_link/place/mtr_link.def"
+synth = "build/mtr_link/synth.v"
+def = "build/mtr_link/place.def"
 
 [[macro]]
 name = "fakeregfile_128x64"

@@ -30,6 +30,7 @@ module link_ingress (
   logic [287:0] in_data;
   logic         in_clk;
   logic         in_hold;
+  logic         full;
   logic         in_load;
   logic         in_enable;
 
@@ -70,9 +71,12 @@ module link_ingress (
   assign space     = count != 3'(DEPTH) || pop;
   assign push_ok   = push && space;
 
-  // a full queue keeps the input register, so the next group is refused at the pins
+  // Four groups wait behind the one being split: three queued and the input
+  // register. The group leaving for SCH frees its place only after this cycle's
+  // arrival has been refused, and without a free entry the input register holds.
+  assign full    = count == 3'(DEPTH) && in_valid != 4'b0000;
   assign in_hold = push && !space;
-  assign in_load = ready && !link_hold && !in_hold && !bist_active;
+  assign in_load = ready && !link_hold && !full && !bist_active;
 
   // input register
   assign in_enable = in_load && arrive_valid != 4'b0000;

@@ -23,7 +23,6 @@ module timeout_sweep (
   output logic [6:0]   clear_row
 );
 
-  logic [31:0] time_early;
   logic [6:0]  pointer [8];
   logic        sweep_on;
 
@@ -51,11 +50,10 @@ module timeout_sweep (
   assign ready    = !clear_active && !bist_active;
   assign sweep_on = sweep_enable && ready;
 
-  // time base of the age check
+  // time base of the age check, taken in the cycle of the sweep read
   always_ff @(posedge clk) begin
-    time_early <= time_now;
-    time_late  <= time_early;
-    threshold  <= time_early + {2'b11, ~timeout_limit};
+    time_late <= time_now;
+    threshold <= time_now + {2'b11, ~timeout_limit};
   end
 
   for (genvar b = 0; b < 8; b++) begin : g_bank

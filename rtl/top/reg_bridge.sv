@@ -85,7 +85,6 @@ module reg_bridge (
   } state_t;
 
   state_t      state;
-  logic        armed;
   logic        take;
   logic        we;
   logic [15:0] addr;
@@ -99,9 +98,9 @@ module reg_bridge (
     .q     (req_sync)
   );
 
-  // after a core reset take a request only once the level has been seen low,
-  // to avoid repeating a request left high from before the reset
-  assign take = state == IDLE && armed && req_sync;
+  // a request left high through a core reset would be taken again; the minimum
+  // core reset outlasts the abort on the cfg side, which drops the level first
+  assign take = state == IDLE && req_sync;
 
   always_ff @(posedge core_clk) begin
     if (take) begin
@@ -121,7 +120,6 @@ module reg_bridge (
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       state <= IDLE;
-      armed <= 1'b0;
       core_ready <= 1'b0;
       ack_level <= 1'b0;
       rb_req <= '0;
@@ -132,9 +130,6 @@ module reg_bridge (
       rb_req <= '0;
       vc_read <= 1'b0;
       vc_clear <= 1'b0;
-      if (!req_sync) begin
-        armed <= 1'b1;
-      end
 
       case (state)
         IDLE: begin
