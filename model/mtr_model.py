@@ -55,7 +55,7 @@ class Link:
         self.table = [EMPTY] * (BANKS * ROWS)
         self.sweep_row = [sweep_phase % ROWS] * BANKS
 
-        self.group = []
+        self.waiting = None
         self.queue = deque()
         self.stages = [[] for _ in range(3)]
         self.out = None
@@ -113,17 +113,21 @@ class Link:
         self.stages[2] = self.stages[1]
         self.stages[1] = self.stages[0]
 
+        # an arrival finds the queue full and a group waiting in the input register
+        blocked = len(self.queue) == QUEUE_DEPTH and self.waiting is not None
+
+        from_queue = bool(self.queue)
+        group = self.queue[0] if from_queue else self.waiting
         issued = []
         used = set()
-        waiting = []
-        for slot, msg in self.group:
+        pending = []
+        for slot, msg in group or []:
             bank = msg.tag % BANKS
             if bank in used:
-                waiting.append((slot, msg))
+                pending.append((slot, msg))
             else:
                 issued.append((slot, msg))
             used.add(bank)
-        self.group = waiting
 
         candidates = []
         for slot, msg in issued:
@@ -135,9 +139,10 @@ class Link:
                 lane, bin_ = update
                 self.hist[lane][bin_] += 1
                 self.retire += 1
+        read = {msg.tag % BANKS for _, msg in issued}
         if self.sweep_enable:
             for bank in range(BANKS):
-                if bank not in used:
+                if bank not in read:
                     record = self.sweep(bank, time_now)
                     if record:
                         candidates.append(record)
@@ -147,17 +152,25 @@ class Link:
 
         self.output_stage(chosen, ready)
 
-        if arrivals and hold:
+        # a group that needs more cycles holds a queue place until it ends
+        if from_queue:
+            if pending:
+                self.queue[0] = pending
+            else:
+                self.queue.popleft()
+        elif group is not None:
+            self.waiting = None
+            if pending:
+                self.queue.append(pending)
+        if self.waiting is not None and len(self.queue) < QUEUE_DEPTH:
+            self.queue.append(self.waiting)
+            self.waiting = None
+
+        if arrivals and (hold or blocked):
             self.drop += len(arrivals)
         elif arrivals:
-            if not self.group and not self.queue:
-                self.group = list(arrivals)
-            elif len(self.queue) < QUEUE_DEPTH:
-                self.queue.append(list(arrivals))
-            else:
-                self.drop += len(arrivals)
-        if not self.group and self.queue:
-            self.group = self.queue.popleft()
+            assert self.waiting is None
+            self.waiting = list(arrivals)
         self.cycle += 1
 
     def record_stage(self, candidates):
@@ -185,7 +198,7 @@ class Link:
 
     @property
     def pending(self):
-        return bool(self.group or self.queue or any(self.stages) or self.out or self.fifo)
+        return bool(self.waiting or self.queue or any(self.stages) or self.out or self.fifo)
 
 
 class Top:
