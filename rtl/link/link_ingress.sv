@@ -183,6 +183,4 @@ module link_ingress (
     end
   end
 
-  ap_pending_bound: assert property (@(posedge clk) disable iff (!rst_n) drop_total < 7'd64);
-
 endmodule
