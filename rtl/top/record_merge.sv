@@ -74,9 +74,10 @@ module record_merge (
   logic [7:0]  first_link;
   logic [7:0]  second_link;
   logic [7:0]  last_link;
+  logic        wrapped;
 
   assign request = head_valid & {8{pack_ready}};
-  assign order = {request, request & after_last};
+  assign order = {request & ~after_last, request & after_last};
   assign first = order & (~order + 16'd1);
   assign rest = order & ~first;
   assign second = rest & (~rest + 16'd1);
@@ -94,25 +95,23 @@ module record_merge (
   end
 
   // packing, lower link number in the low half
-  logic [7:0]   lower;
-  logic [7:0]   upper;
-  logic [63:0]  lower_data;
-  logic [63:0]  upper_data;
+  // the second pick has the lower link number only when it wrapped past link 7
+  logic [63:0]  first_record;
+  logic [63:0]  second_record;
   logic [127:0] beat;
 
-  assign lower = grant & (~grant + 8'd1);
-  assign upper = grant & ~lower;
+  assign wrapped = first[7:0] != 8'd0 && second[15:8] != 8'd0;
 
   always_comb begin
-    lower_data = '0;
-    upper_data = '0;
+    first_record = '0;
+    second_record = '0;
     for (int l = 0; l < 8; l++) begin
-      lower_data = lower_data | ({64{lower[l]}} & head_data[l]);
-      upper_data = upper_data | ({64{upper[l]}} & head_data[l]);
+      first_record = first_record | ({64{first_link[l]}} & head_data[l]);
+      second_record = second_record | ({64{second_link[l]}} & head_data[l]);
     end
   end
 
-  assign beat = {upper_data, lower_data};
+  assign beat = wrapped ? {first_record, second_record} : {second_record, first_record};
 
   // output skid, rec_ready drives register enables only
   logic         out_push;
