@@ -90,6 +90,7 @@ initialize_floorplan -site $site \
         [expr {$notch_x - $m}] [expr {$notch_y - $m}] [expr {$notch_x - $m}] [expr {$die_height - $m}] \
         $m [expr {$die_height - $m}]]
 source $kit/openRoad/make_tracks.tcl
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 
 # partitions
 # Six slots by two rows, all in R0: links 0 and 3 north of the spine with the hub east of them,

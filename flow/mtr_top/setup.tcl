@@ -5,8 +5,8 @@ set macro_masters {}
 
 # hardened partition, as written by the partition flow
 set partition mtr_link
-set extra_lefs [list $::env(PARTITION_LEF)]
-set extra_libs [list $::env(PARTITION_LIB)]
+set extra_lefs [list $::env(PARTITION_VIEWS)/$partition.lef]
+set extra_libs [list $::env(PARTITION_VIEWS)/${partition}_$timing_corner.lib]
 
 # floorplan
 set site asap7sc7p5t
@@ -31,7 +31,6 @@ set bump_pitch 50.0
 
 # routing
 set top_layer M7
-set supply_layers {M8 M9}
 
 # pins
 set pin_layers_horizontal M4
@@ -42,3 +41,6 @@ set scan_chains 8
 
 # placement
 set place_density 0.60
+
+# constraints
+set modes {func shift capture mbist}

@@ -1,0 +1,141 @@
+TOP_BUILD := $(BUILD)/mtr_top
+TOP_THREADS ?= 4
+TOP_CPUS ?=
+TOP_PIN = $(if $(TOP_CPUS),taskset -c $(TOP_CPUS))
+PARTITION_VIEWS ?= $(BUILD)/mtr_link/views
+
+# The partitions are black boxes here: synthesis reads only the partition's ports.
+TOP_RTL := $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/top/*.sv)) rtl/link/mtr_link.sv
+TOP_SDC := $(sort $(wildcard constraints/mtr_top/*.sdc))
+TOP_VIEWS := $(PARTITION_VIEWS)/mtr_link.lef $(PARTITION_VIEWS)/mtr_link_SS.lib
+TOP_SETUP := flow/lib/flow.tcl flow/mtr_top/setup.tcl $(TOP_SDC) $(TOP_VIEWS) tools/tools.mk $(wildcard $(PNR_HOOKS)/*.tcl)
+TOP_ENV = FLOW_BLOCK=mtr_top FLOW_BUILD=$(TOP_BUILD) FLOW_HOOKS=$(PNR_HOOKS) PARTITION_VIEWS=$(PARTITION_VIEWS)
+
+.PHONY: top top-synth top-floorplan top-grid top-pins top-scan top-place top-clock top-checks top-early \
+	check-floorplan check-floorplan-link check-floorplan-top check-floorplan-selftest
+
+top: top-checks
+
+FORCE:
+
+define top_key
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+define top_stage
+	$(TOP_ENV) $(TOP_PIN) $(PNR_RUN) $(1) > $(TOP_BUILD)/$(2).log 2>&1 || { tail -20 $(TOP_BUILD)/$(2).log; exit 1; }
+endef
+
+$(TOP_BUILD)/%: TOOL_THREADS = $(TOP_THREADS)
+
+# synthesis
+$(TOP_BUILD)/synth.key: $(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) tools/tools.mk FORCE
+	$(top_key)
+
+$(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.key
+	$(TOP_PIN) $(SYNTH_RUN) mtr_top $(TOP_BUILD) $(TOP_THREADS) $(TOP_RTL) -blackbox mtr_link > $(TOP_BUILD)/synth.log 2>&1 || { tail -20 $(TOP_BUILD)/synth.log; exit 1; }
+
+# outline and partitions, taps and grid, pins
+$(TOP_BUILD)/floorplan.key: $(TOP_BUILD)/synth.v flow/mtr_top/floorplan.tcl $(TOP_SETUP) FORCE
+	$(top_key)
+
+$(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/floorplan.key
+	$(call top_stage,flow/mtr_top/floorplan.tcl,floorplan)
+
+$(TOP_BUILD)/grid.key: $(TOP_BUILD)/floorplan.odb flow/mtr_top/grid.tcl $(TOP_SETUP) FORCE
+	$(top_key)
+
+$(TOP_BUILD)/grid.odb: $(TOP_BUILD)/grid.key
+	$(call top_stage,flow/mtr_top/grid.tcl,grid)
+
+$(TOP_BUILD)/pins.key: $(TOP_BUILD)/grid.odb flow/mtr_top/pins.tcl $(TOP_SETUP) FORCE
+	$(top_key)
+
+$(TOP_BUILD)/pins.odb: $(TOP_BUILD)/pins.key
+	$(call top_stage,flow/mtr_top/pins.tcl,pins)
+
+# scan flops, global placement, clock tree
+$(TOP_BUILD)/scan.key: $(TOP_BUILD)/pins.odb flow/lib/scan.tcl $(TOP_SETUP) FORCE
+	$(top_key)
+
+$(TOP_BUILD)/scan.odb: $(TOP_BUILD)/scan.key
+	$(call top_stage,flow/lib/scan.tcl,scan)
+
+$(TOP_BUILD)/place.key: $(TOP_BUILD)/scan.odb flow/lib/place.tcl $(TOP_SETUP) FORCE
+	$(top_key)
+
+$(TOP_BUILD)/place.odb: $(TOP_BUILD)/place.key
+	$(call top_stage,flow/lib/place.tcl,place)
+
+$(TOP_BUILD)/clock.key: $(TOP_BUILD)/place.odb flow/mtr_top/clock.tcl $(TOP_SETUP) FORCE
+	$(top_key)
+
+$(TOP_BUILD)/clock.odb: $(TOP_BUILD)/clock.key
+	$(call top_stage,flow/mtr_top/clock.tcl,clock)
+
+$(TOP_BUILD)/checks.key: $(TOP_BUILD)/place.odb flow/lib/checks.tcl $(TOP_SETUP) FORCE
+	$(top_key)
+
+$(TOP_BUILD)/checks.ok: $(TOP_BUILD)/checks.key
+	@rm -f $@
+	$(call top_stage,flow/lib/checks.tcl,checks)
+	@cat $(TOP_BUILD)/checks.txt
+	@cp $< $@
+
+top-synth: $(TOP_BUILD)/synth.v
+top-floorplan: $(TOP_BUILD)/floorplan.odb
+top-grid: $(TOP_BUILD)/grid.odb
+top-pins: $(TOP_BUILD)/pins.odb
+top-scan: $(TOP_BUILD)/scan.odb
+top-place: $(TOP_BUILD)/place.odb
+top-clock: $(TOP_BUILD)/clock.odb
+top-checks: $(TOP_BUILD)/checks.ok
+
+top-early: $(TOP_BUILD)/checks.ok
+	signoff run signoff/mtr_top.toml --early $(TOP_BUILD)/place.def
+
+# floorplan and scan targets of the placed levels
+KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
+CELL_LEFS := $(KIT_LEF)/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CHECK_FLOORPLAN = python3 scripts/check_floorplan.py
+
+check-floorplan: check-floorplan-link check-floorplan-top
+
+check-floorplan-link: $(BUILD)/mtr_link/place.odb
+	$(CHECK_FLOORPLAN) --level link --def $(BUILD)/mtr_link/place.def \
+		$(foreach lef,$(CELL_LEFS) $(KIT_LEF)/fakeregfile_128x64.lef $(KIT_LEF)/fakeregfile_64x64.lef,--lef $(lef)) \
+		--settings flow/mtr_link/setup.tcl
+
+check-floorplan-top: $(TOP_BUILD)/place.odb
+	$(TOP_ENV) $(CHECK_FLOORPLAN) --level top --def $(TOP_BUILD)/place.def \
+		$(foreach lef,$(CELL_LEFS) $(PARTITION_VIEWS)/mtr_link.lef,--lef $(lef)) --settings flow/mtr_top/setup.tcl
+
+# The check is seen to fail on hand-written layouts that break one target each, and to pass on
+# the layouts they were made from. The small cases hold a few pins only, so pin counts are left out.
+SELFTEST = $(BUILD)/check_floorplan
+SELFTEST_TOP = $(CHECK_FLOORPLAN) --level top --lef $(KIT_LEF)/asap7_tech_1x_201209.lef \
+	--lef $(KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef --lef tests/cases/floorplan_mtr_link.lef \
+	--settings tests/cases/floorplan_top_settings.tcl --only keepouts,pin_sides,orientation,grid,scan,layers
+SELFTEST_LINK = $(CHECK_FLOORPLAN) --level link --lef $(KIT_LEF)/asap7_tech_1x_201209.lef \
+	--lef $(KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef --lef $(KIT_LEF)/fakeregfile_128x64.lef \
+	--lef $(KIT_LEF)/fakeregfile_64x64.lef --settings tests/cases/floorplan_link_settings.tcl \
+	--only keepouts,pin_sides,orientation,layers
+
+define expect_failure
+	! $(1) --def tests/cases/$(2).def > $(SELFTEST)/$(2).txt
+	grep -q -F '$(3)' $(SELFTEST)/$(2).txt
+endef
+
+check-floorplan-selftest:
+	@mkdir -p $(SELFTEST)
+	$(SELFTEST_TOP) --def tests/cases/floorplan_top.def > $(SELFTEST)/floorplan_top.txt
+	$(SELFTEST_TOP) --def tests/cases/floorplan_top_unstitched.def --before-stitch > $(SELFTEST)/floorplan_top_before.txt
+	$(call expect_failure,$(SELFTEST_TOP),floorplan_top_pin_side,rec_valid: on the south edge)
+	$(call expect_failure,$(SELFTEST_TOP),floorplan_top_turned,u_link5: orientation FS)
+	$(call expect_failure,$(SELFTEST_TOP),floorplan_top_unstitched,chains are not yet stitched)
+	$(call expect_failure,$(SELFTEST_TOP),floorplan_top_no_lockup,without a lockup latch)
+	$(SELFTEST_LINK) --def tests/cases/floorplan_link.def > $(SELFTEST)/floorplan_link.txt
+	$(call expect_failure,$(SELFTEST_LINK),floorplan_link_facing_edge,u_bank2: pins face west)
+	@echo "floorplan check: 2 layouts pass, 5 broken ones fail on their fault"
