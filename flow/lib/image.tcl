@@ -1,0 +1,13 @@
+source flow/lib/flow.tcl
+
+read_lef $kit/lef/asap7_tech_1x_201209.lef
+foreach vt $vts {
+    read_lef $kit/lef/asap7sc7p5t_28_[string trimright $vt VT]_1x_220121a.lef
+}
+foreach macro $macro_masters {
+    read_lef $kit/lef/$macro.lef
+}
+read_def $build/place.def
+
+# cells and macros only, without the supply straps over them
+save_image -width 400 -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false} $::env(FLOW_IMAGE)

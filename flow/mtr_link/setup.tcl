@@ -1,0 +1,32 @@
+# libraries and modes
+set timing_corner SS
+set vts {RVT LVT SLVT}
+set macro_masters {fakeregfile_128x64 fakeregfile_64x64}
+set modes {func mbist shift capture}
+
+# floorplan
+set site asap7sc7p5t
+set utilization 0.53
+set aspect 2.0
+# A multiple of the row height and of the M4 pitch, so that the pins of the stacked
+# macros land on M4 tracks.
+set core_margin 2.16
+
+# macros
+set macro_halo 2.16
+
+# taps and power grid
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set short_row 14.0
+# Straps every 2.7 um, half the kit's pitch, hold the static drop within the partition's
+# 0.4% even if the SRAMs draw three times their estimated power.
+set strap_pitch_m5 2.7
+set strap_pitch_m6 2.7
+
+# pins
+set pin_layers_horizontal M4
+set pin_layers_vertical M5
+
+# placement
+set place_density 0.60
