@@ -212,22 +212,16 @@ module jtag_tap #(
     end
   end
 
-  logic tdo_q;
-
   always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
-      tdo_q <= 1'b0;
+      tdo <= 1'b0;
     end else if (state == SHIFT_IR) begin
-      tdo_q <= ir_shift[0];
+      tdo <= ir_shift[0];
     end else if (shift_dr) begin
-      tdo_q <= dr_out;
+      tdo <= dr_out;
     end else begin
-      tdo_q <= 1'b0;
+      tdo <= 1'b0;
     end
   end
-
-  // trst_n also gates the pin, because the clear of tdo_q acts only on an
-  // edge of trst_n, and a trst_n held low from power-up may have none
-  assign tdo = tdo_q & trst_n;
 
 endmodule
