@@ -39,7 +39,7 @@ module latency_hist (
   assign low_request   = rd_req & ~rd_word;
   assign wanted        = low_request | pending;
   assign wanted_bin    = pending ? pending_bin : rd_bin;
-  assign forced        = pending & (pending_wait == 3'd7);
+  assign forced        = pending & (pending_wait == 3'd6);
   assign register_take = wanted & (~upd_valid | forced);
   assign update_take   = upd_valid & ~register_take;
   assign lost_inc      = upd_valid & register_take;
