@@ -48,6 +48,10 @@ if {[llength $gates]} {
     set_dont_touch $gates
 }
 
+# Aim at 80% of the period. At the full period the estimate let a 32-bit ripple subtractor
+# through that missed by 155 ps once placed.
+set_layout_estimate -figures {aim 0.8}
+
 file mkdir $out
 synthesize -stages $out/synth_stages
 
