@@ -65,6 +65,12 @@ module link_regs (
     end
   end
 
+  // write strobes are decoded from the bus pins and registered, to keep the
+  // address decode off the counter paths
+  logic pin_write;
+
+  assign pin_write = rb_req & rb_we & (rb_addr[8:3] == 6'd0);
+
   logic write_ctrl;
   logic write_limit;
   logic clear_drop;
@@ -73,13 +79,25 @@ module link_regs (
   logic clear_lost1;
   logic clear_retire;
 
-  assign write_ctrl     = write & select[0];
-  assign write_limit    = write & select[1];
-  assign clear_drop     = write & select[3];
-  assign clear_overflow = write & select[4];
-  assign clear_lost0    = write & select[5];
-  assign clear_lost1    = write & select[6];
-  assign clear_retire   = write & select[7];
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_ctrl     <= 1'b0;
+      write_limit    <= 1'b0;
+      clear_drop     <= 1'b0;
+      clear_overflow <= 1'b0;
+      clear_lost0    <= 1'b0;
+      clear_lost1    <= 1'b0;
+      clear_retire   <= 1'b0;
+    end else begin
+      write_ctrl     <= pin_write & (rb_addr[2:0] == 3'd0);
+      write_limit    <= pin_write & (rb_addr[2:0] == 3'd1);
+      clear_drop     <= pin_write & (rb_addr[2:0] == 3'd3);
+      clear_overflow <= pin_write & (rb_addr[2:0] == 3'd4);
+      clear_lost0    <= pin_write & (rb_addr[2:0] == 3'd5);
+      clear_lost1    <= pin_write & (rb_addr[2:0] == 3'd6);
+      clear_retire   <= pin_write & (rb_addr[2:0] == 3'd7);
+    end
+  end
 
   // control registers
   always_ff @(posedge clk) begin
