@@ -27,23 +27,40 @@ foreach point [[$block getDieAreaPolygon] getPoints] {
 }
 
 # messages
-# Link 0 enters on the west edge level with the spine. Links 1 to 7 enter on the south edge
-# under their partitions in link order, link 3 in the east half under link 2 so that its wires
-# rise over link 2 on M7.
+# Link 0 enters on the west edge level with the spine, links 1, 2 and 4 to 7 on the south edge
+# under their partitions. Link 2 keeps the west half of its slot.
 lassign [span 1] - - - south_top
 lassign [span 0] - north_bottom - -
 set_io_pin_constraint -pin_names [concat msg0_req_valid\[*\] msg0_req_data\[*\] msg0_rsp_valid\[*\] msg0_rsp_data\[*\]] \
     -region left:$south_top-$north_bottom -group
-foreach link {1 2 3 4 5 6 7} {
-    set host [expr {$link == 3 ? 2 : $link}]
-    lassign [span $host] west - east -
-    set middle [expr {($west + $east) / 2}]
-    switch $link {
-        2 { set east $middle }
-        3 { set west $middle }
+foreach link {1 2 4 5 6 7} {
+    lassign [span $link] west - east -
+    if {$link == 2} {
+        set east [expr {($west + $east) / 2}]
     }
     set_io_pin_constraint -pin_names [list msg${link}_req_valid\[*\] msg${link}_req_data\[*\] msg${link}_rsp_valid\[*\] msg${link}_rsp_data\[*\]] \
         -region bottom:$west-$east -group
+}
+
+# Link 3 enters in the east half of link 2's slot, on M7 and one pin per track, and its wires
+# rise straight over link 2, which leaves M7 to the top. The pins follow the partition's pin
+# order, the used bits of each slot first and the unread stamp and reserved bits last.
+set used {}
+set unread {}
+foreach kind {req rsp} {
+    foreach slot {0 1} {
+        set low [expr {96 * $slot}]
+        lappend used msg3_${kind}_valid\[$slot\] {*}[bits msg3_${kind}_data [expr {$low + 8}] [expr {$low + 79}]]
+        lappend unread {*}[bits msg3_${kind}_data $low [expr {$low + 7}]] {*}[bits msg3_${kind}_data [expr {$low + 80}] [expr {$low + 95}]]
+    }
+}
+lassign [span 2] west - east -
+set m7_pitch [microns [[[ord::get_db_tech] findLayer M7] getPitch]]
+set m7_offset 0.016
+set x [expr {ceil((($west + $east) / 2 - $m7_offset) / $m7_pitch) * $m7_pitch + $m7_offset}]
+foreach pin [concat $used $unread] {
+    place_pin -pin_name $pin -layer M7 -location [list $x 0.042] -pin_size {0.032 0.084}
+    set x [expr {$x + $m7_pitch}]
 }
 
 # partition scan chains beside their partitions, on the die edge that the partition faces
