@@ -13,5 +13,9 @@ SYNTH_RUN = $(SYNTH) $(SYNTH_SCRIPT)
 PNR_RUN = $(PNR) -exit -no_init -no_splash -threads $(TOOL_THREADS)
 PNR_HOOKS := tools/hooks
 
-SIM4_RUN = $(SIM4) sim
-EQUIV_RUN = $(EQUIV) --config
+# four-state simulation, called with a file list, the top module and plusargs
+SIM4_SEED ?= 1
+SIM4_RUN = $(SIM4) sim -f $(1) --top $(2) --seed $(SIM4_SEED) $(3)
+
+# equivalence of a layout's netlist with the RTL: top, netlist, folder, stages, threads, sources
+EQUIV_SCRIPT := tools/equiv.sh
