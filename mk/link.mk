@@ -8,7 +8,7 @@ LINK_SDC := $(sort $(wildcard constraints/mtr_link/*.sdc))
 LINK_SETUP := flow/lib/flow.tcl flow/mtr_link/setup.tcl $(LINK_SDC) tools/tools.mk $(wildcard $(PNR_HOOKS)/*.tcl)
 LINK_ENV = FLOW_BLOCK=mtr_link FLOW_BUILD=$(LINK_BUILD) FLOW_HOOKS=$(PNR_HOOKS)
 
-.PHONY: link link-synth link-floorplan link-macros link-grid link-pins link-scan link-place link-checks link-views link-image link-early FORCE
+.PHONY: link link-synth link-floorplan link-macros link-grid link-pins link-scan link-place link-checks link-views link-equiv link-image link-early FORCE
 FORCE:
 
 link: link-checks
@@ -82,6 +82,18 @@ $(LINK_BUILD)/checks.ok: $(LINK_BUILD)/checks.key
 	@cat $(LINK_BUILD)/checks.txt
 	@cp $< $@
 
+# equivalence of the placed netlist with the RTL
+$(LINK_BUILD)/equiv.key: $(LINK_BUILD)/place.odb flow/lib/netlist.tcl $(EQUIV_SCRIPT) $(LINK_RTL) $(LINK_SETUP) FORCE
+	$(link_key)
+
+$(LINK_BUILD)/equiv.ok: $(LINK_BUILD)/equiv.key
+	@rm -f $@
+	$(call link_stage,flow/lib/netlist.tcl,netlist)
+	$(LINK_PIN) $(EQUIV_SCRIPT) mtr_link $(LINK_BUILD)/place_compare.v $(LINK_BUILD)/equiv $(LINK_BUILD)/synth_stages \
+		$(LINK_THREADS) $(LINK_RTL) > $(LINK_BUILD)/equiv.log 2>&1 || { tail -20 $(LINK_BUILD)/equiv.log; exit 1; }
+	@tail -1 $(LINK_BUILD)/equiv.log
+	@cp $< $@
+
 # views for the top, from the placed partition until it has a clock tree
 $(LINK_BUILD)/views.key: $(LINK_BUILD)/place.odb flow/lib/views.tcl $(LINK_SETUP) FORCE
 	$(link_key)
@@ -97,6 +109,7 @@ link-pins: $(LINK_BUILD)/pins.odb
 link-scan: $(LINK_BUILD)/scan.odb
 link-place: $(LINK_BUILD)/place.odb
 link-checks: $(LINK_BUILD)/checks.ok
+link-equiv: $(LINK_BUILD)/equiv.ok
 link-views: $(LINK_BUILD)/views/mtr_link.lef $(LINK_BUILD)/views/mtr_link_SS.lib
 
 # picture of the placed partition for the documents
