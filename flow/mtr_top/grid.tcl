@@ -18,15 +18,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # the partitions' M6 supply pins. The bumps feed a pair of M9 straps (and M8 across them) every
 # bump pitch, so that each bump stands over a strap of its own net.
 set core [[ord::get_db_block] getCoreArea]
-set pair_offset [expr {$bump_pitch / 2 - 1.6}]
+set bump_strap 1.6
+set pair_offset [expr {($bump_pitch - 2 * $bump_strap) / 2}]
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch_m5 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch_m6 -offset 0.5
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch $strap_pitch_m7 -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch $bump_pitch -offset $pair_offset
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch $bump_pitch -offset $pair_offset
+add_pdn_stripe -grid core -layer M8 -width $bump_strap -spacing $bump_strap -pitch $bump_pitch -offset $pair_offset
+add_pdn_stripe -grid core -layer M9 -width $bump_strap -spacing $bump_strap -pitch $bump_pitch -offset $pair_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -65,7 +66,7 @@ for {set column 0} {$x0 + ($column + 0.5) * $bump_pitch < [microns [$core xMax]]
         set net [expr {($column + $row) % 2 ? "VSS" : "VDD"}]
         foreach strap [dict get $straps $net] {
             lassign $strap left bottom right top
-            if {abs(($left + $right) / 2 - $x) < 3.2 && $bottom <= $y && $y <= $top} {
+            if {abs(($left + $right) / 2 - $x) < 2 * $bump_strap && $bottom <= $y && $y <= $top} {
                 dict lappend sources $net [format {["M9", %.3f, %.3f]} [expr {($left + $right) / 2}] $y]
                 break
             }
