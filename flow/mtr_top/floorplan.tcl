@@ -69,9 +69,10 @@ if {$channel > $channel_limit} {
 }
 
 # outline
-# The L's inner corner is the middle of its bounding box: in x halfway between the hub and
-# link 5, in y so that the notch strip gets its wires. The spine is what is left between the rows.
-set south_row [expr {$edge_strip}]
+# The L's inner corner is the middle of its bounding box: in x halfway across the channel
+# between links 4 and 5, in y so that the notch strip gets its wires. The spine is what is left
+# between the rows.
+set south_row $edge_strip
 set notch_y [snap_up [expr {$south_row + $slot_height + $notch_strip}]]
 set die_height [expr {2 * $notch_y}]
 set north_row [snap_down [expr {$die_height - $north_strip - $slot_height}]]
