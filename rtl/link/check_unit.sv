@@ -49,7 +49,7 @@ module check_unit (
   logic [1:0]  slot_hist;
   logic [5:0]  slot_bin [2];
 
-  // entry of each message, taken from its bank at the end of the read cycle
+  // message and entry of each slot
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       chk_valid <= 4'b0000;

@@ -71,9 +71,8 @@ module link_ingress (
   assign space     = count != 3'(DEPTH) || pop;
   assign push_ok   = push && space;
 
-  // Four groups wait behind the one being split: three queued and the input
-  // register. The group leaving for SCH frees its place only after this cycle's
-  // arrival has been refused, and without a free entry the input register holds.
+  // With the queue full a fifth group waits in the input register. An arrival is
+  // refused while both are taken, also in a cycle in which the oldest group ends.
   assign full    = count == 3'(DEPTH) && in_valid != 4'b0000;
   assign in_hold = push && !space;
   assign in_load = ready && !link_hold && !full && !bist_active;

@@ -50,7 +50,7 @@ module timeout_sweep (
   assign ready    = !clear_active && !bist_active;
   assign sweep_on = sweep_enable && ready;
 
-  // time base of the age check, taken in the cycle of the sweep read
+  // time base of the age check
   always_ff @(posedge clk) begin
     time_late <= time_now;
     threshold <= time_now + {2'b11, ~timeout_limit};
