@@ -1,6 +1,8 @@
 source flow/lib/flow.tcl
 open_stage scan
 
+# The placer judges congestion by global routes, so it gets the block's own layers.
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 global_placement -timing_driven -density $place_density
 estimate_parasitics -placement
 repair_design

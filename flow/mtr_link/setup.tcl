@@ -24,9 +24,12 @@ set short_row 14.0
 set strap_pitch_m5 2.7
 set strap_pitch_m6 2.7
 
+# routing
+set top_layer M6
+
 # pins
 set pin_layers_horizontal M4
 set pin_layers_vertical M5
 
 # placement
-set place_density 0.60
+set place_density 0.50
