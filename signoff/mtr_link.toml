@@ -34,3 +34,23 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are swapped in and stitched by placement in the layout"
+
+# port budgets of the partition, from the top's channel plan: messages arrive unregistered
+# from the top's pins (560 ps there plus 100 ps of top wiring); every other input leaves a
+# register in the top's hub or spine; outputs are caught by a register in the top
+[[timing.port]]
+name = ["req_valid*", "req_data*", "rsp_valid*", "rsp_data*"]
+input_ns = [0.0, 0.66]
+
+[[timing.port]]
+name = ["rec_ready", "time_now*", "rb_req", "rb_we", "rb_addr*", "rb_wdata*", "bist_*", "core_rst_n", "link_hold", "link_id*", "scan_in*"]
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = ["rec_valid", "rec_data*", "viol_inc*", "rb_ack", "rb_rdata*", "bist_res_out", "scan_out*"]
+output_ns = [0.0, 0.8]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
