@@ -41,3 +41,24 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*", "link_scan_in*", "link_scan_out*"]
 stage = "layout"
 reason = "scan chains are swapped in and stitched by placement in the layout"
+
+# scan ports: quiet at speed, budgeted like any 100 MHz port in shift and capture
+[[timing.port]]
+name = ["scan_in*", "link_scan_in*"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.25]
+
+[[timing.port]]
+name = ["scan_out*", "link_scan_out*"]
+modes = ["func", "mbist"]
+output_ns = [0.0, 0.25]
+
+[[timing.port]]
+name = ["scan_in*", "link_scan_in*", "core_rst_n", "cfg_rst_n"]
+modes = ["shift", "capture"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["scan_out*", "link_scan_out*"]
+modes = ["shift", "capture"]
+output_ns = [0.0, 2.0]
