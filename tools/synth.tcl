@@ -26,8 +26,9 @@ read_liberty $libdir/fakeregfile_128x64.lib
 read_liberty $libdir/fakeregfile_64x64.lib
 
 # The scan swap after the floorplan needs a scan twin for every flop, and scan cells come in
-# only there.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_* DFFLQx4_* DFFASRHQN* DHLx* DLLx*}
+# only there. DFFASRHQNx1 stays allowed for the TAP, whose trst_n clear is asynchronous and
+# which is left out of the chains; no other register has an asynchronous reset.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_* DFFLQx4_* DHLx* DLLx*}
 
 # registers as written
 set_keep_hierarchy -all -across
