@@ -1,0 +1,28 @@
+# what CI runs on every landing
+CI_DIR := $(BUILD)/ci
+CI_JOBS ?= 12
+
+.PHONY: test test-function test-flow test-early ci-lock
+
+test: ci-lock test-function test-flow test-early
+
+ci-lock:
+	signoff lock
+
+# bench, design rules and mutants at both levels; the partition is tested where it stands in the top
+test-function:
+	signoff run signoff/mtr_link.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(CI_DIR)/link-function
+	signoff run signoff/mtr_top.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(CI_DIR)/top-function
+
+# the partition through global placement with its failure checks, equivalence of that netlist
+# with the RTL, and the floorplan and scan targets
+test-flow:
+	$(MAKE) link-checks link-equiv
+	$(MAKE) check-floorplan-selftest
+	$(MAKE) check-floorplan-link CHECK_FLOORPLAN='python3 scripts/check_floorplan.py --before-stitch'
+
+# constraints and taps of every level before routing
+test-early:
+	$(MAKE) link-checks top-synth
+	signoff run signoff/mtr_link.toml --early $(BUILD)/mtr_link/place.def -j $(CI_JOBS) --out $(CI_DIR)/link-early
+	signoff run signoff/mtr_top.toml --early $(BUILD)/mtr_top/synth.v -j $(CI_JOBS) --out $(CI_DIR)/top-early
