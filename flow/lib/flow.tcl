@@ -5,7 +5,7 @@ set kit $::env(FLOW_HOME)/platforms/asap7
 source flow/$block/setup.tcl
 
 proc read_libraries {} {
-    global kit vts macro_masters timing_corner
+    global kit vts macro_masters timing_corner extra_libs
     foreach vt $vts {
         foreach group {SIMPLE AO OA INVBUF SEQ} {
             read_liberty [lindex [lsort [glob $kit/lib/NLDM/asap7sc7p5t_${group}_${vt}_${timing_corner}_nldm_*.lib*]] 0]
@@ -13,6 +13,11 @@ proc read_libraries {} {
     }
     foreach macro $macro_masters {
         read_liberty $kit/lib/NLDM/$macro.lib
+    }
+    if {[info exists extra_libs]} {
+        foreach lib $extra_libs {
+            read_liberty $lib
+        }
     }
 }
 

@@ -26,10 +26,14 @@ set strap_pitch_m6 2.7
 
 # routing
 set top_layer M6
+set supply_pin_layer M6
 
 # pins
 set pin_layers_horizontal M4
 set pin_layers_vertical M5
+
+# scan
+set scan_chains 16
 
 # placement
 set place_density 0.50
