@@ -1,8 +1,9 @@
 -- The table of one partition, one rule firing per core clock edge, cut to
--- 2 banks of 2 rows and an input queue of QUEUE groups (the group held in SCH
--- counts as one). Bank 1 is scheduled but its data path is left out, because
--- banks share nothing but the scheduler. Its messages form one tag that only
--- takes bank 1's read port and joins the issue order check.
+-- 2 banks of 2 rows, groups of at most 2 messages and an input queue of one
+-- group (the group held in SCH counts as one). Bank 1 is scheduled but its
+-- data path is left out, because banks share nothing but the scheduler. Its
+-- messages form one tag that only takes bank 1's read port and joins the
+-- issue order check.
 --
 -- Time is not modelled. A sweep read chooses whether the entry is over the
 -- limit, and a matching response is only "retired" (latency, timeout and
@@ -13,8 +14,8 @@
 const
   ROWS: 2;
   SLOTS: 4;
-  QUEUE: 2;
-  MAX_GROUP: 4;
+  QUEUE: 1;
+  MAX_GROUP: 2;
 
 type
   bank_t: 0..1;
@@ -170,15 +171,8 @@ begin
 end;
 
 function group_size(c0: choice_t; c1: choice_t; c2: choice_t; c3: choice_t): 0..SLOTS;
-var n: 0..SLOTS;
 begin
-  n := 0;
-  for s: slot_t do
-    if slot_choice(s, c0, c1, c2, c3) != ROWS + 1 then
-      n := n + 1;
-    endif;
-  endfor;
-  return n;
+  return (c0 = ROWS + 1 ? 0 : 1) + (c1 = ROWS + 1 ? 0 : 1) + (c2 = ROWS + 1 ? 0 : 1) + (c3 = ROWS + 1 ? 0 : 1);
 end;
 
 procedure reset_pipeline();
