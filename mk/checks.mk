@@ -1,0 +1,131 @@
+CHECKS_BUILD := $(BUILD)/own-checks
+CHECK_CPUS ?= 0,1
+CHECK_PIN = $(if $(CHECK_CPUS),taskset -c $(CHECK_CPUS))
+FLAT_THREADS ?= 4
+FLAT_CPUS ?=
+FLAT_PIN = $(if $(FLAT_CPUS),taskset -c $(FLAT_CPUS))
+
+# final layouts as the sign-off runs export them
+FINAL_TOP ?= $(BUILD)/signoff/mtr_top
+FINAL_LINK ?= $(BUILD)/signoff/mtr_link
+FINAL_TOP_NETLIST ?= $(FINAL_TOP)/layout/final.v
+FINAL_LINK_NETLIST ?= $(FINAL_LINK)/layout/final.v
+
+.PHONY: check-flat-timing check-mbist-gates check-mbist-gates-selftest check-targets check-own-selftest
+
+define need_files
+	@for file in $(1); do [ -r "$$file" ] || { echo "$@: missing $$file"; exit 1; }; done
+endef
+
+# flat timing of both levels
+FLAT_DIR := $(CHECKS_BUILD)/flat
+FLAT_MODES := func shift capture mbist
+FLAT_CORNERS := SS FF
+
+# mode corner folder top-netlist link-netlist top-spef link-spef [sdc]
+define flat_session
+FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(3) FLAT_TOP_NETLIST=$(4) FLAT_LINK_NETLIST=$(5) \
+	FLAT_TOP_SPEF=$(6) FLAT_LINK_SPEF=$(7) $(if $(8),FLAT_SDC=$(8)) \
+	$(FLAT_PIN) $(PNR_RUN) scripts/flat_timing.tcl > $(3)/$(1)_$(2).log 2>&1
+endef
+
+check-flat-timing: TOOL_THREADS = $(FLAT_THREADS)
+check-flat-timing:
+	@rm -rf $(FLAT_DIR)
+	@mkdir -p $(FLAT_DIR)
+	@failed=0; \
+	for corner in $(FLAT_CORNERS); do \
+	  for mode in $(FLAT_MODES); do \
+	    $(call flat_session,$${mode},$${corner},$(FLAT_DIR),$(FINAL_TOP_NETLIST),$(FINAL_LINK_NETLIST),$(FINAL_TOP)/parasitics/$${corner}.spef,$(FINAL_LINK)/parasitics/$${corner}.spef) \
+	      || failed=1; \
+	    [ -s $(FLAT_DIR)/$${mode}_$$corner/summary.tsv ] || failed=1; \
+	    grep '^flat timing' $(FLAT_DIR)/$${mode}_$$corner.log \
+	      || { echo "flat timing $$mode $$corner: no result, see $(FLAT_DIR)/$${mode}_$$corner.log"; failed=1; }; \
+	  done; \
+	done; \
+	cat $(FLAT_DIR)/*/summary.tsv 2>/dev/null | awk 'NR == 1 || $$1 != "mode"' > $(FLAT_DIR)/summary.tsv; \
+	column -t $(FLAT_DIR)/summary.tsv; \
+	exit $$failed
+
+# memory test on the final netlists
+MBIST_DIR := $(CHECKS_BUILD)/mbist
+KIT_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+MACRO_MODELS := $(sort $(wildcard rtl/models/*.sv))
+MBIST_RUN := +test=mbist_fault '+sram_fault_path=u_link3.g_bank[5]' +sram_fault_addr=77 +sram_fault_bit=9 +period_ns=1.25
+
+# The kit ships models of its RVT cells only. The LVT and SLVT cells behave alike, so they
+# get copies of those models under their own names, in the run's folder.
+# folder link-netlist
+define mbist_gates
+	$(call need_files,$(2) $(FINAL_TOP_NETLIST) $(MACRO_MODELS) $(SIM_TB))
+	@rm -rf $(1)
+	@mkdir -p $(1)/cells
+	@for vt in L SL; do \
+	  for model in $(KIT_MODELS)/asap7sc7p5t_*_RVT_TT_*.v $(KIT_MODELS)/empty.v; do \
+	    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$model > $(1)/cells/$${vt}_$$(basename $$model); \
+	  done; \
+	done
+	@ls $(KIT_MODELS)/asap7sc7p5t_*_RVT_TT_*.v $(KIT_MODELS)/empty.v $(1)/cells/*.v > $(1)/files.f
+	@printf '%s\n' $(MACRO_MODELS) $(2) $(FINAL_TOP_NETLIST) $(SIM_TB) >> $(1)/files.f
+	$(CHECK_PIN) $(call SIM4_RUN,$(1)/files.f,$(SIM_TOP),$(MBIST_RUN)) > $(1)/run.log 2>&1; echo $$? > $(1)/status
+endef
+
+check-mbist-gates:
+	$(call mbist_gates,$(MBIST_DIR),$(FINAL_LINK_NETLIST))
+	@grep -h 'stuck at 0\|^ERROR\|^BENCH' $(MBIST_DIR)/run.log
+	@[ "$$(cat $(MBIST_DIR)/status)" = 0 ] && grep -qx 'BENCH PASS' $(MBIST_DIR)/run.log \
+	  || { echo "check-mbist-gates: no BENCH PASS, see $(MBIST_DIR)/run.log"; exit 1; }
+
+# The same run on a partition netlist whose result output is cut must fail on the results.
+check-mbist-gates-selftest:
+	$(call need_files,$(FINAL_LINK_NETLIST))
+	@mkdir -p $(CHECKS_BUILD)/mbist-cut
+	sed -f tests/cases/own_mbist_cut_result.sed $(FINAL_LINK_NETLIST) > $(CHECKS_BUILD)/mbist-cut/mtr_link.v
+	$(call mbist_gates,$(CHECKS_BUILD)/mbist-cut/run,$(CHECKS_BUILD)/mbist-cut/mtr_link.v)
+	! grep -qx 'BENCH PASS' $(CHECKS_BUILD)/mbist-cut/run/run.log
+	grep -q 'macro [0-9]* result' $(CHECKS_BUILD)/mbist-cut/run/run.log
+	@echo "memory test on gates: a cut result output fails"
+
+# targets that sign-off does not judge
+check-targets:
+	python3 scripts/check_targets.py --link-netlist $(FINAL_LINK_NETLIST) --top-netlist $(FINAL_TOP_NETLIST) \
+		--link-def $(FINAL_LINK)/layout/final.def --link-report $(FINAL_LINK)/report.json \
+		--top-report $(FINAL_TOP)/report.json
+
+# self-tests: each broken input must fail on its fault
+OWN_SELFTEST := $(CHECKS_BUILD)/selftest
+CASES := tests/cases
+TARGETS_CHECK := python3 scripts/check_targets.py
+
+define expect_fault
+	! $(1) > $(OWN_SELFTEST)/$(2).txt 2>&1
+	grep -q -e '$(3)' $(OWN_SELFTEST)/$(2).txt
+endef
+
+# mode corner link-netlist top-spef link-spef sdc message
+define expect_flat
+	$(if $(7),!) $(call flat_session,$(1),$(2),$(OWN_SELFTEST),$(CASES)/own_flat_top.v,$(CASES)/$(3),$(CASES)/$(4),$(CASES)/$(5),$(CASES)/$(6))
+	$(if $(7),grep -q -e '$(7)' $(OWN_SELFTEST)/$(1)_$(2).log)
+endef
+
+check-own-selftest: TOOL_THREADS = 2
+check-own-selftest:
+	@rm -rf $(OWN_SELFTEST)
+	@mkdir -p $(OWN_SELFTEST)
+	$(call expect_flat,good,SS,own_flat_link.v,own_flat_top.spef,own_flat_link.spef,own_flat.sdc)
+	$(call expect_flat,skewed,SS,own_flat_link_skewed.v,own_flat_top.spef,own_flat_link_skewed.spef,own_flat.sdc,u_link0 skew [0-9.]* ps over 80 ps)
+	$(call expect_flat,fast,SS,own_flat_link.v,own_flat_top.spef,own_flat_link.spef,own_flat_fast.sdc,setup slack -)
+	$(call expect_flat,unannotated,FF,own_flat_link.v,own_flat_top_unannotated.spef,own_flat_link.spef,own_flat.sdc,without parasitics and 1 in part)
+	$(call expect_flat,absent,FF,own_flat_link.v,own_flat_top.spef,own_flat_link_absent.spef,own_flat.sdc,missing $(CASES)/own_flat_link_absent.spef)
+	@for log in $(OWN_SELFTEST)/*.log; do grep '^flat timing' $$log | tail -1; done
+	$(TARGETS_CHECK) --only slvt,utilization,ir_drop,clock_slew --link-netlist $(CASES)/own_targets_cells.v \
+		--top-netlist $(CASES)/own_targets_cells.v --link-def $(CASES)/own_targets_link.def \
+		--link-report $(CASES)/own_targets_ir_link.json --top-report $(CASES)/own_targets_ir_top.json \
+		--constraints $(CASES)/own_flat.sdc > $(OWN_SELFTEST)/targets_good.txt
+	$(call expect_fault,$(TARGETS_CHECK) --only slvt --link-netlist $(CASES)/own_targets_cells_slvt.v --top-netlist $(CASES)/own_targets_cells.v,targets_slvt,FAIL  mtr_link: SLVT 60.0%)
+	$(call expect_fault,$(TARGETS_CHECK) --only utilization --link-def $(CASES)/own_targets_link_dense.def,targets_dense,FAIL  mtr_link: 69.0%)
+	$(call expect_fault,$(TARGETS_CHECK) --only ir_drop --link-report $(CASES)/own_targets_ir_link.json --top-report $(CASES)/own_targets_ir_top_high.json,targets_ir_high,FAIL  sum 2.57%)
+	$(call expect_fault,$(TARGETS_CHECK) --only ir_drop --link-report $(CASES)/own_targets_ir_link.json --top-report $(CASES)/own_targets_ir_top_missing.json,targets_ir_missing,no ir_drop_pct)
+	$(call expect_fault,$(TARGETS_CHECK) --only clock_slew --constraints $(CASES)/own_targets_clock_slew.sdc,targets_clock_slew,limit clock-path slew)
+	@grep -h 'FAIL  \|skip  ' $(OWN_SELFTEST)/targets_*.txt
+	@echo "own checks: 2 inputs pass, 9 broken ones fail on their fault"

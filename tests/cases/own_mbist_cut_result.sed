@@ -1,0 +1,1 @@
+s/(bist_res_out)/(bist_res_cut)/g
