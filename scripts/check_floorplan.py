@@ -11,11 +11,13 @@ TARGETS = {
         "utilization": 53.0,
         "utilization_tolerance": 3.0,
         "chains": 16,
+        "unscanned_clocks": [],
         "top_layer": "M6",
         "supply_pin_layer": "M6",
     },
     "top": {
         "chains": 8,
+        "unscanned_clocks": ["tck"],
         "partitions": 8,
         "top_layer": "M7",
         "grid_layers": ["M8", "M9"],
@@ -846,7 +848,67 @@ class Netlist:
         return elements, "loops"
 
 
-def check_scan(design, macros, settings, level, report, before_stitch):
+FIRST_STAGE = re.compile(r"(^|\.)(meta|stage1)(\[\d+\])?(\$|$)")
+
+
+def read_chains(path):
+    chains = {}
+    current = None
+    with open(path) as text:
+        for number, line in enumerate(text, 1):
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            if words[0] == "chain" and len(words) == 7:
+                current = {"in": words[2], "out": words[3], "flops": int(words[4]), "lockups": int(words[5]),
+                           "inverted": int(words[6]), "elements": []}
+                chains[int(words[1])] = current
+            elif current is not None and len(words) == 5 and words[1] in ("flop", "lockup"):
+                if int(words[0]) != len(current["elements"]):
+                    raise ValueError(f"{path} line {number}: position {words[0]} out of order")
+                current["elements"].append((words[1], words[2], words[3], int(words[4])))
+            else:
+                raise ValueError(f"{path} line {number}: not a chain or element line")
+    return chains
+
+
+def chain_list_problems(chains, listed, netlist):
+    problems = []
+    for index in sorted(set(chains) | set(listed)):
+        if index not in listed:
+            problems.append(f"chain list: chain {index} is missing")
+            continue
+        if index not in chains:
+            problems.append(f"chain list: chain {index} is not in the layout")
+            continue
+        entry = listed[index]
+        if (entry["in"], entry["out"]) != (f"scan_in[{index}]", f"scan_out[{index}]"):
+            problems.append(f"chain list: chain {index} runs from {entry['in']} to {entry['out']}")
+        traced = chains[index]
+        names = [(kind, name) for kind, name, _, _ in entry["elements"]]
+        if names != [("lockup" if kind == "latch" else kind, name) for kind, name in traced]:
+            at = next((i for i, pair in enumerate(zip(names, traced)) if pair[0][1] != pair[1][1]),
+                      min(len(names), len(traced)))
+            problems.append(f"chain list: chain {index} differs from the layout at position {at}")
+            continue
+        flops = sum(1 for kind, _ in traced if kind == "flop")
+        if (entry["flops"], entry["lockups"]) != (flops, len(traced) - flops):
+            problems.append(f"chain list: chain {index} counts {entry['flops']} flops and {entry['lockups']} "
+                            f"lockup latches, the layout {flops} and {len(traced) - flops}")
+        inverted = 0
+        for kind, name, clock, listed_inverted in entry["elements"]:
+            inverted ^= kind == "flop"
+            if netlist.clock_root(name) != clock:
+                problems.append(f"chain list: {name} is listed on {clock}, the layout clocks it "
+                                f"from {netlist.clock_root(name)}")
+            if listed_inverted != inverted:
+                problems.append(f"chain list: {name} is listed with the wrong polarity")
+        if entry["inverted"] != flops % 2:
+            problems.append(f"chain list: chain {index} gives the wrong polarity at scan_out")
+    return problems
+
+
+def check_scan(design, macros, settings, level, report, before_stitch, chain_list=None):
     targets = TARGETS[level]
     if "NETS" not in design.sections:
         report.result("scan", False, "the DEF has no NETS section")
@@ -858,6 +920,10 @@ def check_scan(design, macros, settings, level, report, before_stitch):
         problems.append("the flow sets no scan_chains")
     elif int(setting) != targets["chains"]:
         problems.append(f"the flow stitches {setting} chains, the target is {targets['chains']}")
+    excluded = settings.get("scan_clock_exclude", "").split()
+    for clock in targets["unscanned_clocks"]:
+        if clock not in excluded:
+            problems.append(f"the flow does not keep {clock} out of scan (scan_clock_exclude)")
     chains = {}
     unconnected = 0
     for index in range(targets["chains"]):
@@ -894,20 +960,48 @@ def check_scan(design, macros, settings, level, report, before_stitch):
         problems.append(f"{left} scan flops are on no chain")
     for index, elements in sorted(chains.items()):
         previous = None
-        latched = False
-        for kind, name in elements:
+        latch = None
+        for position, (kind, name) in enumerate(elements):
             if kind == "latch":
-                latched = True
+                latch = name
                 continue
             root = netlist.clock_root(name)
-            if previous is not None and root != previous and not latched:
-                problems.append(f"chain {index}: {name} on {root} follows a flop on {previous} without a lockup latch")
-            previous = root
-            latched = False
+            if root in targets["unscanned_clocks"]:
+                problems.append(f"chain {index}: {name} on {root}, which stays out of scan")
+            if previous is not None and root != previous[1]:
+                if latch is None:
+                    problems.append(f"chain {index}: {name} on {root} follows a flop on {previous[1]} "
+                                    f"without a lockup latch")
+                else:
+                    problems += lockup_problems(netlist, index, latch, previous[1])
+            if previous is not None and FIRST_STAGE.search(previous[0]) and (latch or root != previous[1]):
+                problems.append(f"chain {index}: synchronizer first stage {previous[0]} hands its bit "
+                                f"to another clock")
+            previous = (name, root)
+            latch = None
+        if previous is not None and FIRST_STAGE.search(previous[0]):
+            problems.append(f"chain {index}: ends on the synchronizer first stage {previous[0]}")
     if level == "top":
         problems += link_scan_problems(netlist)
-    summary = f"{len(chains)} chains, {min(lengths.values(), default=0)} to {max(lengths.values(), default=0)} flops"
+    if chain_list is not None:
+        problems += chain_list_problems(chains, chain_list, netlist)
+    lockups = sum(1 for elements in chains.values() for kind, _ in elements if kind == "latch")
+    summary = (f"{len(chains)} chains, {min(lengths.values(), default=0)} to "
+               f"{max(lengths.values(), default=0)} flops, {lockups} lockup latches"
+               + (", chain list read" if chain_list is not None else ""))
     report.result("scan", not problems, summary, problems)
+
+
+def lockup_problems(netlist, index, latch, launch):
+    problems = []
+    master = netlist.master(latch)
+    if master is None or not master.name.startswith("DLL"):
+        problems.append(f"chain {index}: lockup latch {latch} is not transparent while its clock is low")
+    root = netlist.clock_root(latch)
+    if root != launch:
+        problems.append(f"chain {index}: lockup latch {latch} is clocked from {root}, "
+                        f"the launching flop from {launch}")
+    return problems
 
 
 def link_scan_problems(netlist):
@@ -936,6 +1030,7 @@ def main():
     parser.add_argument("--lef", action="append", default=[], help="technology, cell and macro LEF, repeated")
     parser.add_argument("--settings", action="append", default=[], help="Tcl file of the flow's settings, repeated")
     parser.add_argument("--before-stitch", action="store_true", help="the scan chains are not stitched yet")
+    parser.add_argument("--chains", help="chain list of the stitched design, held against its DEF")
     parser.add_argument("--only", help="comma-separated checks out of " + ", ".join(CHECKS))
     args = parser.parse_args()
 
@@ -949,6 +1044,7 @@ def main():
         macros = read_lef(args.lef)
         design = read_def(args.def_file)
         settings = read_settings(args.settings)
+        chain_list = read_chains(args.chains) if args.chains else None
     except (OSError, ValueError, IndexError, RuntimeError) as error:
         print(f"FAIL read: {error}")
         return 1
@@ -967,7 +1063,7 @@ def main():
             continue
         try:
             if name == "scan":
-                check_scan(design, macros, settings, args.level, report, args.before_stitch)
+                check_scan(design, macros, settings, args.level, report, args.before_stitch, chain_list)
             else:
                 checks[name](design, macros, settings, args.level, report)
         except (KeyError, ValueError, IndexError, ZeroDivisionError) as error:

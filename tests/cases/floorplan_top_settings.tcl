@@ -1,3 +1,4 @@
 set macro_halo 2.16
 set top_layer M7
 set scan_chains 8
+set scan_clock_exclude tck
