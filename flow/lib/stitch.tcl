@@ -35,12 +35,12 @@ proc net_driver {net} {
     return NULL
 }
 
-proc centre {inst} {
+proc center {inst} {
     set box [$inst getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-proc port_centre {name} {
+proc port_center {name} {
     set box [[[ord::get_db_block] findBTerm $name] getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
@@ -79,7 +79,7 @@ foreach inst [$chip getInsts] {
         error "the clock of $name does not trace to a port"
     }
     dict lappend by_root $root $inst
-    dict set place $inst [centre $inst]
+    dict set place $inst [center $inst]
     if {[regexp $first_stage_pattern [string map {\\ {}} $name]]} {
         lappend first_stages $inst
     }
@@ -142,8 +142,8 @@ for {set piece 0} {$piece < $scan_chains} {incr piece} {
     set head [dict get $place [lindex $flops 0]]
     set tail [dict get $place [lindex $flops end]]
     for {set port 0} {$port < $scan_chains} {incr port} {
-        set port_in [port_centre "scan_in\[$port\]"]
-        set port_out [port_centre "scan_out\[$port\]"]
+        set port_in [port_center "scan_in\[$port\]"]
+        set port_out [port_center "scan_out\[$port\]"]
         lappend offers [list [expr {[distance $port_in $head] + [distance $tail $port_out]}] $piece $port 0]
         lappend offers [list [expr {[distance $port_in $tail] + [distance $head $port_out]}] $piece $port 1]
     }
@@ -216,7 +216,7 @@ for {set port 0} {$port < $scan_chains} {incr port} {
     set inverted 0
     set previous ""
     set source $input
-    set source_place [port_centre "scan_in\[$port\]"]
+    set source_place [port_center "scan_in\[$port\]"]
     foreach inst $flops {
         set root [dict get $root_of $inst]
         if {$previous ne "" && [dict get $root_of $previous] ne $root} {
@@ -278,7 +278,7 @@ for {set port 0} {$port < $scan_chains} {incr port} {
         [$buffer findITerm A] connect $source
         [$buffer findITerm Y] connect $port_net
     }
-    set wire [expr {$wire + [distance $source_place [port_centre "scan_out\[$port\]"]]}]
+    set wire [expr {$wire + [distance $source_place [port_center "scan_out\[$port\]"]]}]
 
     puts $list_file "chain $port scan_in\[$port\] scan_out\[$port\] [llength $flops] [expr {[llength $elements] - [llength $flops]}] $inverted"
     set position 0
