@@ -106,4 +106,9 @@ check-scan-selftest:
 	$(call scan_check_failure,tck_setting,--settings tests/cases/floorplan_top_settings_tck.tcl --def tests/cases/floorplan_top.def,does not keep tck out of scan)
 	$(call scan_check_failure,list_order,$(SCAN_CASE_SETTINGS) --def tests/cases/floorplan_top.def --chains tests/cases/floorplan_top_swapped.chains,chain 0 differs from the layout at position 0)
 	$(call scan_check_failure,list_polarity,$(SCAN_CASE_SETTINGS) --def tests/cases/floorplan_top.def --chains tests/cases/floorplan_top_polarity.chains,f8 is listed with the wrong polarity)
-	@echo "scan check: 1 layout passes, 11 broken cases fail on their fault"
+	$(call scan_check_failure,list_clock,$(SCAN_CASE_SETTINGS) --def tests/cases/floorplan_top.def --chains tests/cases/floorplan_top_clock.chains,f8 is listed on core_clk)
+	$(call scan_check_failure,list_counts,$(SCAN_CASE_SETTINGS) --def tests/cases/floorplan_top.def --chains tests/cases/floorplan_top_counts.chains,chain 0 counts 2 flops and 0 lockup latches)
+	$(call scan_check_failure,list_out_polarity,$(SCAN_CASE_SETTINGS) --def tests/cases/floorplan_top.def --chains tests/cases/floorplan_top_out_polarity.chains,chain 1 gives the wrong polarity at scan_out)
+	$(call scan_check_failure,list_ports,$(SCAN_CASE_SETTINGS) --def tests/cases/floorplan_top.def --chains tests/cases/floorplan_top_ports.chains,chain 2 runs from scan_in[2] to scan_out[3])
+	$(call scan_check_failure,list_missing,$(SCAN_CASE_SETTINGS) --def tests/cases/floorplan_top.def --chains tests/cases/floorplan_top_missing.chains,chain 7 is missing)
+	@echo "scan check: 1 layout passes, 16 broken cases fail on their fault"
