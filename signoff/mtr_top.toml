@@ -62,3 +62,8 @@ input_ns = [0.0, 2.0]
 name = ["scan_out*", "link_scan_out*"]
 modes = ["shift", "capture"]
 output_ns = [0.0, 2.0]
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch where a scan chain passes from core_clk to cfg_clk; it feeds only a scan input"
