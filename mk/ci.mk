@@ -23,6 +23,6 @@ test-flow:
 
 # constraints and taps of every level before routing
 test-early:
-	$(MAKE) link-checks top-synth
+	$(MAKE) link-checks link-views top-synth
 	signoff run signoff/mtr_link.toml --early $(BUILD)/mtr_link/place.def -j $(CI_JOBS) --out $(CI_DIR)/link-early
 	signoff run signoff/mtr_top.toml --early $(BUILD)/mtr_top/synth.v -j $(CI_JOBS) --out $(CI_DIR)/top-early
