@@ -55,6 +55,7 @@ MBIST_RUN := +test=mbist_fault '+sram_fault_path=u_link3.g_bank[5]' +sram_fault_
 
 # The kit ships models of its RVT cells only. The LVT and SLVT cells behave alike, so they
 # get copies of those models under their own names, in the run's folder.
+
 # folder link-netlist
 define mbist_gates
 	$(call need_files,$(2) $(FINAL_TOP_NETLIST) $(MACRO_MODELS) $(SIM_TB))
