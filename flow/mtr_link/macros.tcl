@@ -52,7 +52,11 @@ set fifo_width [microns [[$fifo getMaster] getWidth]]
 set fifo_height [microns [[$fifo getMaster] getHeight]]
 set site_width [microns [[[lindex [[ord::get_db_block] getRows] 0] getSite] getWidth]]
 set x [expr {$left + round(($right - $left - $fifo_width) / 2 / $site_width) * $site_width}]
-place_macro -macro_name [$fifo getName] -location [list $x [expr {$top - $fifo_height}]] -orientation R0 -exact
+# Its foot steps down to a multiple of the core margin from the core's edge, as the columns'
+# feet stand, because at the core's top edge its pins miss the M4 tracks and the router finds
+# no way into them.
+set y [expr {$bottom + floor(($top - $fifo_height - $bottom) / $core_margin + 1e-9) * $core_margin}]
+place_macro -macro_name [$fifo getName] -location [list $x $y] -orientation R0 -exact
 
 # halos
 # Cells keep clear of every macro by one halo, which leaves the macro pins room for their wires.
