@@ -13,11 +13,10 @@ set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
 
 # boundary drivers and loads
-# The partition's timing views are written with the clock port undriven, because the model
-# would add the driver's delay to every one of its arcs.
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+# The partition's timing views are written with every port undriven, because the model
+# would add the driver's delay to each of its arcs.
 if {![info exists ::timing_views]} {
-    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports core_clk]
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 }
 set_load 10 [all_outputs]
 
