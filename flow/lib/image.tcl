@@ -7,7 +7,7 @@ foreach vt $vts {
 foreach macro $macro_masters {
     read_lef $kit/lef/$macro.lef
 }
-read_def $build/place.def
+read_def $::env(FLOW_DEF)
 
 # cells and macros only, without the supply straps over them
 save_image -width 400 -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false} $::env(FLOW_IMAGE)

@@ -1,10 +1,13 @@
 source flow/lib/flow.tcl
-set timing_views 1
-open_stage place
-estimate_parasitics -placement
+set clock_tree_built 1
 
-# Layout and timing views of the placed block for the level above. Before the clock tree
-# they are estimates, good for planning that level only.
+# Each corner is written in a session of its own with only its libraries loaded: with several,
+# every view takes the slow clock to output, which hides hold at the level above. The model
+# is written without driving cells, which it would add to every arc.
+set timing_views 1
+set timing_corner $::env(FLOW_CORNER)
+open_stage final
 file mkdir $build/views
-write_abstract_lef -bloat_occupied_layers $build/views/$block.lef
+extract_for_timing $build/views/${block}_$timing_corner.spef
 write_timing_model -library_name ${block}_$timing_corner $build/views/${block}_$timing_corner.lib
+report_stage views_$timing_corner

@@ -24,9 +24,11 @@ set short_row 14.0
 set strap_pitch_m5 2.7
 set strap_pitch_m6 2.7
 
-# routing
+# routing and fill
 set top_layer M6
 set supply_pin_layer M6
+set fill_masters {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # pins
 set pin_layers_horizontal M4
@@ -34,6 +36,19 @@ set pin_layers_vertical M5
 
 # scan
 set scan_chains 16
+set scan_clock_exclude {}
 
 # placement
 set place_density 0.50
+
+# clock tree and timing repair
+# The tree gets 60 ps of the hierarchy's 100 ps of skew, and its slew aim at the slow corner
+# leaves the typical corner under its 60 ps limit. Hold is repaired 10 ps past zero, because
+# the block reads 4 to 6 ps worse in flat timing at the top.
+set analysis_corners {SS FF}
+set clock_wire_layer M5
+set clock_skew 60
+set clock_slew 60
+set macro_clock_buffer BUFx16f_ASAP7_75t_R
+set hold_margin 10
+set test_ports {scan_en test_mode}
