@@ -4,6 +4,15 @@ open_stage scan
 # The placer judges congestion by global routes, so it gets the block's own layers.
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 global_placement -timing_driven -density $place_density
+
+# a buffer at every port that switches
+# Ports under case analysis are passed over, so the test ports get theirs one by one.
+buffer_ports -inputs -outputs
+if {[info exists test_ports]} {
+    foreach port $test_ports {
+        insert_buffer -buffer_cell $port_buffer -net $port
+    }
+}
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -40,6 +40,7 @@ set scan_clock_exclude {}
 
 # placement
 set place_density 0.50
+set port_buffer BUFx4_ASAP7_75t_R
 
 # clock tree and timing repair
 # The tree gets 60 ps of the hierarchy's 100 ps of skew, and its slew aim at the slow corner
