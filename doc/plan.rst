@@ -154,9 +154,11 @@ A reset of one domain alone has these effects.
 
 ``cfg_rst_n``
    The register block and the cfg side of the bridge return to idle, and
-   ``SCRATCH`` reads 0. An access in flight gets no acknowledge, and a core
-   write that it carried may or may not have taken effect. Traffic, records,
-   counters and the TAP are not affected.
+   ``SCRATCH`` reads 0. The reset acts after its synchronizer, so an access
+   in flight can still be acknowledged in the two ``cfg_clk`` cycles after
+   ``cfg_rst_n`` falls and gets no acknowledge after that. A core write that
+   it carried may or may not have taken effect. Traffic, records, counters
+   and the TAP are not affected.
 
 ``trst_n``
    The TAP goes to Test-Logic-Reset with ``IDCODE`` selected. The MBIST run
@@ -328,7 +330,9 @@ into an input queue of four places and stays there until its last message
 issues. Later groups wait behind it in the queue, and one more waits in the
 input register when the queue is full. A group that arrives while the queue
 is full and the input register holds a waiting group is dropped at the pins,
-and each of its valid messages is counted in ``DROP_COUNT``. A cycle without a
+and each of its valid messages is counted in ``DROP_COUNT``. This holds also
+in the cycle in which the oldest group leaves the queue, because the freed
+place goes to the group waiting in the input register. A cycle without a
 valid message takes no place. Each extra SCH cycle adds one cycle to the
 record latency of the messages behind it.
 
@@ -400,9 +404,17 @@ outcome.
 A response checks opcode first, then length, then latency. The latency is
 ``response.ts - entry.ts`` and the age is ``time_now - entry.ts``, both under
 the rule above. The limit is ``TIMEOUT_LIMIT``. A response that finds an
-expired entry retires it silently, and a request that finds one replaces it
-without a violation, so a late response gives exactly one ``TIMEOUT``, from
-the sweep or from the response, whichever comes first.
+expired entry retires it silently, even when its opcode or length differ, and
+a request that finds one replaces it without a violation. A late response
+therefore gives exactly one ``TIMEOUT``, from the sweep or from the response,
+whichever comes first.
+
+A request that finds a live entry replaces it. The replaced request ends with
+the ``DUPLICATE_TAG`` record of the new one and has no latency or timeout of
+its own, and a later response on the tag is matched to the new request. A
+response that finds no valid entry leaves the entry not valid. The bank still
+writes the row in that case, with the valid and expired bits at 0 and the
+response's fields behind them, which no rule reads.
 
 Every message sees the table as left by all earlier messages and sweep writes,
 in the order of cycle and then slot. Messages on one tag in one cycle are in
@@ -438,13 +450,15 @@ Codes 0, 6 and 7 are not used.
 Timeout sweep
 =============
 
-Each bank has a 7-bit sweep pointer. In every cycle in which no message reads
-a bank, the sweep reads the entry under that bank's pointer and moves the
-pointer on. A live entry older than the limit gives a ``TIMEOUT`` record and
-is written back with its expired bit set. The sweep
-write passes through the same RD forwarding as a message write. The sweep is
-off while ``LINK_CTRL.sweep_enable`` is 0, during the clear pass and while
-MBIST owns the macros.
+Each bank has a 7-bit sweep pointer, which a core reset sets to row 0 and an
+MBIST run leaves where it was. In every cycle in which no message reads a
+bank, the sweep reads the entry under that bank's pointer and moves the
+pointer on. The age is compared with the limit in RD. A live entry older than
+the limit gives a ``TIMEOUT`` record and is written back with its expired bit
+set at the end of RD, like a message write, so the sweep write passes through
+the same forwarding. The sweep is off while ``LINK_CTRL.sweep_enable`` is 0,
+during the clear pass and while MBIST owns the macros, and its first read after
+a clear pass comes in the cycle after row 127 is cleared.
 
 With no traffic the sweep covers every bank in 128 cycles. Under the rated
 traffic, four messages per cycle in four different banks spread evenly over
@@ -454,24 +468,40 @@ eight, each bank is free in half the cycles, so a full sweep of a bank takes
 that bank's sweep for as long as it lasts, and a timeout in that bank is
 reported that much later.
 
+Timeout range
+-------------
+
 The time stamp unit is one ``core_clk`` cycle of the decoder's time base
 (1.25 ns). ``TIMEOUT_LIMIT`` has 30 bits, so the limit is at most
 2\ :sup:`30` - 1 units (1.34 s), and its reset value is 100,000 units
 (125 us). An entry whose age passes the limit is reported once its bank has
-given the sweep 128 free read cycles, plus the pipeline. The age of an entry
-must not reach 2\ :sup:`31` before the sweep visits it, so the rule is
+given the sweep 128 free read cycles, plus the pipeline. No age or latency of
+an entry may reach 2\ :sup:`31` before the sweep has reported it, so the rule
+is
 
-   limit + longest interval between two sweeps of one entry < 2\ :sup:`31`
-   units (2.68 s).
+   limit + longest interval between two sweeps of one entry + largest stamp
+   lead < 2\ :sup:`31` units (2.68 s).
 
-With the largest limit the interval may be up to 2\ :sup:`30` units, and under
-the rated traffic it is a few hundred cycles. An age with bit 31 set counts as
-zero, so an entry whose stamp is slightly newer than ``time_now`` is never
-taken as 2\ :sup:`32` units old. Traffic that held one bank for longer than
-the margin could hide a timeout of that bank, and that lies outside the rated
-traffic. The testbench run ``test=timeout`` expects the sweep's record of a
-lost response under rated traffic within limit + 512 cycles of the request's
-time stamp.
+The stamp lead is the amount by which a response's stamp can be ahead of the
+time base that the sweep compares against. ``time_now`` is ``time_in`` two
+cycles late, and the sweep uses it one cycle later still, so a stamp that is
+no newer than ``time_in`` in the cycle in which its message is at the pins
+leads by at most 3 units. A stamp made ahead of ``time_in`` adds its own lead.
+With the largest limit and a lead of 3 units, the interval may be up to
+2\ :sup:`30` - 3 units (1.34 s), and under the rated traffic it is a few
+hundred cycles.
+
+An age or latency with bit 31 set counts as zero, so an entry whose stamp is
+slightly newer than ``time_now`` is never taken as 2\ :sup:`32` units old. The
+same rule hides the entries of a bank that the sweep does not reach for about
+2\ :sup:`31` units, as under traffic that reads that bank in every cycle. Lost
+responses in that bank are not reported, and a late response to one of its
+entries counts as latency 0 in bin 0 without a violation. An entry left
+outstanding past 2\ :sup:`32` units looks young again and is reported once
+its wrapped age passes the limit. Such traffic lies outside the rated traffic.
+
+The testbench run ``test=timeout`` expects the sweep's record of a lost
+response under rated traffic at an age no more than limit + 512 cycles.
 
 
 Records
@@ -535,9 +565,8 @@ counted in ``OVERFLOW_COUNT``. Every violation is counted in the top's
 ``VIOL_COUNT`` whether or not its record survives.
 
 When MBIST takes the macros, the records in the FIFO are discarded and added
-to ``OVERFLOW_COUNT``, and the FIFO is not read until the clear pass after the
-run ends. A record already in the output register is kept and can still be
-delivered.
+to ``OVERFLOW_COUNT`` (section Memory BIST, Start with traffic), and the FIFO
+is not read until the clear pass after the run ends.
 
 
 Latency histograms
@@ -567,9 +596,10 @@ Clear pass
 SRAM contents are not reset. After every partition reset, and after every
 MBIST run when ``bist_mode`` falls, the clear pass writes every table row
 invalid in all eight banks and every histogram bin zero, all macros in
-parallel, one row per cycle for 128 cycles. The FIFO pointers are reset with
-it. Until it ends, and while ``bist_mode`` is 1, arriving messages are dropped
-and counted in ``DROP_COUNT``, no record is made and the sweep is off.
+parallel, one row per cycle in ascending order from row 0 for 128 cycles. The
+FIFO pointers are reset with it. Until it ends, and while ``bist_mode`` is 1,
+arriving messages are dropped and counted in ``DROP_COUNT``, no record is made
+and the sweep is off.
 ``LINK_STATUS.ready`` is 1 when no clear pass runs and MBIST does not own the
 macros. ``link_hold`` drops messages in the same way without clearing
 ``ready``.
@@ -784,6 +814,42 @@ follows. Clearing bit 0, a TAP reset or a core reset stops a run at once,
 ``bist_mode`` falls, and the clear pass runs. Done stays set until the next
 run starts or a core reset.
 
+Start with traffic
+------------------
+
+The collars take the macros one cycle after ``bist_mode`` reaches a partition.
+Counting from the cycle in which it arrives, the partition's work in flight
+ends as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 56
+
+   * - work
+     - outcome
+   * - group in the input register or the input queue
+     - dropped, each valid message counted in ``DROP_COUNT``
+   * - message that reaches CHK in that cycle or later
+     - dropped in CHK without a record, a violation count or a histogram
+       update, and counted in ``DROP_COUNT``
+   * - message checked in an earlier cycle
+     - violation counted and record made as usual
+   * - histogram update of a response checked in the cycle before
+     - neither applied nor counted, at most one per lane
+   * - records in the FIFO, including one chosen in that cycle
+     - flushed in the next cycle and counted in ``OVERFLOW_COUNT``
+   * - record in the output register
+     - kept and delivered
+   * - arriving message
+     - dropped and counted until the clear pass after the run ends
+
+In the first three cycles more than four messages can be dropped in a cycle,
+while ``DROP_COUNT`` takes at most four per cycle. The surplus, up to 32
+messages, waits in a 6-bit count and drains beside the drops of new arrivals.
+``DROP_COUNT`` can therefore trail the messages dropped by up to 32 while
+arrivals continue at four per cycle, and it is complete from the 11th core
+cycle after the last message arrives.
+
 Results
 -------
 
@@ -828,8 +894,10 @@ lists the scan ports as inserted. Partition chain *c* of link *L* is bit
 16 *L* + *c* of the top's ``link_scan_in`` and ``link_scan_out``. Every clock
 gate takes ``scan_en`` as its test enable. While ``test_mode`` and ``scan_en``
 are both 1, every SRAM wrapper holds its read and write enables at 0
-(``sram_hold``), so that shifting leaves memory contents alone. The scan
-shift and MBIST simulations run on the final netlists.
+(``sram_hold``), so that shifting leaves memory contents alone. The MBIST
+simulation runs on the final netlists. The chain list, the chain lengths and
+the scan shift simulation are described in the integration notes, section
+Scan.
 
 
 Floorplan
@@ -1189,13 +1257,47 @@ typical corner only.
 Verification
 ============
 
-The Python reference model (``model/``) follows this specification. The tag
-protocol and the table pipeline are model-checked in Murphi (``make model``).
-The pipeline model cuts the table to 2 banks of 2 rows and an input queue of
-2 groups, and leaves out time, MBIST, ``link_hold``, the record FIFO and the
-histograms.
+The Python reference model (``model/``) follows this specification and makes
+the expected results of the case runs below. The tag protocol and the table
+pipeline are model-checked in Murphi (``make model``). Their cuts, results and
+counterexamples are given in the notes on the Murphi models.
 
-The self-checking top-level testbench has these runs.
+The tag protocol model holds one tag with 4-bit stamps, a limit of 3, a sweep
+gap of 3 and stamps that lead ``time_now`` by one unit, so that limit + gap +
+lead stays below half the stamp range. The pipeline model cuts the table to 2
+banks of 2 rows, with groups of at most two messages and an input queue of one
+place (the group held in SCH). No group waits in the input register, and bank
+1 is scheduled but its data path is left out. Time is not modelled, so the
+sweep chooses whether an entry is over the limit, and MBIST, ``link_hold``,
+the record FIFO and the histograms are left out. Larger versions, with groups
+of three or four messages or a queue of two places, did not finish within
+five minutes in ``make model`` and are unchecked.
+
+The models fixed the points below, and each is stated as a rule in the section
+named. The design differs from the model on the first and third.
+
+* A response to an entry that is not valid leaves it not valid (section
+  Rules). The model makes no write, while the design writes the row back with
+  the valid bit at 0.
+* The sweep decides its expire write in RD (section Timeout sweep).
+* In the model, a group that arrives in the cycle in which the full queue
+  frees a place takes that place. In the design the freed place goes to the
+  group waiting in the input register, and the arriving group is dropped
+  (section Bank conflicts and the input queue). The model has no waiting
+  group in the input register.
+* A core reset sets the sweep pointers to row 0, the clear pass writes rows
+  in ascending order, and the sweep starts in the cycle after the last clear
+  write (sections Timeout sweep and Clear pass).
+* A request replaced by a duplicate ends with ``DUPLICATE_TAG``, and a later
+  response is matched to the replacing request (section Rules).
+* A response to an expired entry retires it silently, even with mismatched
+  fields (section Rules).
+
+The self-checking top-level testbench has the runs below, which ``make sim``
+runs in turn. Each run passes when its log ends with ``BENCH PASS``. Every run
+also checks every record beat (bit 63 of each record, an all-zero empty half,
+a beat held until it transfers) and that ``reg_ack`` never comes without a
+request.
 
 .. list-table::
    :header-rows: 1
@@ -1204,23 +1306,48 @@ The self-checking top-level testbench has these runs.
    * - run
      - what it must check
    * - ``test=workload``
-     - sustained rate of four messages per link per cycle in different banks,
-       printed as ``FIGURE msgs_per_kcycle`` (at least 4,000 per link), and
-       the activity for power
-   * - ``test=violations``
-     - every class and record field against the model, one record per cycle,
-       overflow counting
+     - sustained rate of four messages per link per cycle in four different
+       banks, printed as ``FIGURE msgs_per_kcycle`` (at least 4,000 per link),
+       no drop and no violation, ``RETIRE_COUNT`` and the bins against the
+       responses sent, and histogram reads under full load (one lost update
+       per low-word read, the acknowledge bound, the high word)
    * - ``test=latency``
-     - input to record latency of exactly 7 cycles
-   * - ``test=hist_read``
-     - histogram reads during the sustained workload, the acknowledge bound,
-       bin totals and the two-word read
+     - input to record latency of exactly 7 cycles on every link, and two
+       links in one cycle sharing one beat with the lower link in [63:0]
+   * - ``test=rules``
+     - every row of the rules table against the reference model, opcode
+       before length, a duplicate followed by its response, one tag in one
+       cycle and in consecutive cycles, latencies at and above the limit, a
+       response stamp older than its request's, bin edges under
+       ``hist_shift`` 0 to 3, and two violations in one cycle giving one
+       record and one overflow
+   * - ``test=conflict``
+     - groups with both requests in one bank in every cycle, so that the
+       queue fills and drops are counted, and all four slots in one bank
+   * - ``test=overflow``
+     - merge contention with a record from every link in every cycle, and
+       ``rec_ready`` held at 0 until the FIFOs of two links overflow
    * - ``test=timeout``
-     - response and sweep timeouts, lost responses under traffic, stamps
-       newer than ``time_now``
+     - a lost response found by the sweep with the late response retired
+       silently, a response over the limit before the sweep, a request on an
+       expired entry, a latency exactly at the limit, the sweep switched off
+       on one link, and one lost response under the sustained workload
+   * - ``test=registers``
+     - reset values, writable and reserved bits, read-only registers, unused
+       addresses, every counter counting and clearing, one lost update per
+       histogram read under load, and a clear during a stream of increments
    * - ``test=resets``
-     - each reset alone and together at its minimum length, in mid-traffic,
-       the ready time and an access in the first cycle after each reset
-   * - ``test=tap_mbist``
-     - TAP instructions, MBIST with a planted fault, a run started with
-       traffic and records queued, and a run stopped by a TAP reset
+     - from a random state, each reset alone in traffic, all three together,
+       the ready time, a core reset and a cfg reset in each cycle of a
+       register access, and requests in the first cycles after a cfg reset
+   * - ``test=tap``
+     - TAP instructions and unused codes, ``hold_links``, an MBIST run started
+       with traffic and records queued, and runs stopped by ``trst_n`` and by
+       Test-Logic-Reset
+   * - ``test=mbist_fault``
+     - a stuck-at-0 cell planted in one macro (``+sram_fault_path``,
+       ``+sram_fault_addr``, ``+sram_fault_bit``) reported in exactly that
+       macro's result, with the pass bit at 0
+
+``make sim4`` repeats ``test=resets`` in the four-state simulator and fails if
+any control output is unknown after the reset.
