@@ -345,12 +345,17 @@ Partition registers
      - [31:0]
      - RO
      -
-     - bits 63 to 32 saved by the last word 0 read of the same lane, not
-       specified before the first one
+     - bits 63 to 32 saved by the last word 0 read of the same lane
 
 Bits not listed read 0. The ``HIST`` address inside a partition is
 0x100 + 0x80 x lane + 2 x bin + word. ``HIST`` reads made during a clear pass
 or while MBIST owns the macros return values that are not specified.
+
+The register that holds the saved high word has no reset. A word 1 read
+before the first word 0 read of its lane returns whatever that register holds,
+which is its power-up or scan state (unknown in four-state simulation). A core
+reset leaves the register as it is, so a word 1 read after a core reset and
+before the next word 0 read returns the bits saved before the reset.
 
 Counter balances
 ----------------
@@ -364,7 +369,9 @@ core reset, the counters of each partition balance as follows.
   delivered at the record port plus ``OVERFLOW_COUNT`` plus any records still
   held.
 * Responses that retired a live entry without a violation equal
-  ``RETIRE_COUNT`` + ``HIST_LOST0`` + ``HIST_LOST1``.
+  ``RETIRE_COUNT`` + ``HIST_LOST0`` + ``HIST_LOST1``. Each MBIST run that
+  starts while responses retire can leave this short by up to two, one per
+  lane (specification, section Memory BIST).
 * The 128 bins of the two lanes add up to ``RETIRE_COUNT``. After an MBIST run
   this holds again once ``RETIRE_COUNT`` is cleared, because the clear pass
   empties the bins.
@@ -432,23 +439,44 @@ specification, section Clocks and modes. Both are 0 in functional and MBIST
 operation. While both are 1, every SRAM keeps its contents. With
 ``test_mode`` at 1 the reset synchronizers are bypassed, and ``core_rst_n``
 and ``cfg_rst_n`` act through the reset pipeline alone. The scan outputs are
-driven 0 in the RTL and carry the stitched chains in the netlist. Chain
-lengths are given in the chain list delivered with the layout.
+driven 0 in the RTL and carry the stitched chains in the netlist. The chain
+lengths, the chain list and its polarity are given in the integration notes,
+section Scan.
 
 
 Resets at the ports
 ===================
 
 The minimum reset lengths and the effect of each reset alone are given in the
-specification, section Resets. The first transfer after each reset is
-resolved as follows. Cycles are counted from the cycle in which the reset
-rises at the pin.
+specification, section Resets. Cycles below are counted in the clock of the
+port, with cycle 0 as the cycle in which the reset changes at the pin.
+
+While a reset is applied, the ports behave as follows.
 
 .. list-table::
    :header-rows: 1
    :widths: 26 74
 
-   * - after
+   * - reset low
+     - ports
+   * - ``core_rst_n``
+     - ``rec_valid`` is 0 from core cycle 5 after the fall.
+   * - ``cfg_rst_n``
+     - The reset passes a two-flop synchronizer, so the register port runs
+       on for two more ``cfg_clk`` cycles. ``reg_ack`` can still pulse up to
+       cycle 2, for an access in flight or for a ``reg_req`` in cycle 0. A
+       ``reg_req`` from cycle 1 on gets no acknowledge, and from cycle 3
+       ``reg_ack`` is 0.
+   * - ``trst_n``
+     - ``tdo`` is 0 and the TAP is held in Test-Logic-Reset.
+
+The first transfer after each reset is resolved as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - release
      - first transfer
    * - ``core_rst_n``
      - Messages are ignored up to cycle 3, dropped and counted from cycle 4 to
@@ -456,16 +484,14 @@ rises at the pin.
        record arrives. Core-space register accesses end with ``reg_rdata`` 0
        until ``STATUS.core_ready`` is 1, and are served after that.
    * - ``cfg_rst_n``
-     - ``reg_req`` is ignored while ``cfg_rst_n`` is low and in ``cfg_clk``
-       cycles 0 and 1, with no ``reg_ack``. A ``reg_req`` in cycle 2 is
-       accepted and served within the usual bound.
+     - ``reg_req`` is ignored in ``cfg_clk`` cycles 0 and 1, with no
+       ``reg_ack``. A ``reg_req`` in cycle 2 is accepted and served within the
+       usual bound.
    * - ``trst_n``
-     - The TAP is in Test-Logic-Reset. The first rising ``tck`` edge after
-       the release acts on ``tms``, which must be 1 while ``trst_n`` rises.
-
-While a reset is applied, no port accepts a transfer. ``rec_valid`` is 0 from
-core cycle 5 after the cycle in which ``core_rst_n`` falls, and ``reg_ack`` and ``tdo``
-are 0 while ``cfg_rst_n`` or ``trst_n`` is low.
+     - The TAP is in Test-Logic-Reset. ``tms`` must be held at 1 while
+       ``trst_n`` rises, and the first rising ``tck`` edge after the release
+       acts on it. The timing constraints assume this, because the release is
+       not timed against ``tck``.
 
 
 Where requests meet
@@ -530,13 +556,16 @@ Where requests meet
    * - ``rec_ready`` held at 0
      - The beat is held, records back up into the partitions, and records
        that then find a FIFO full are counted in ``OVERFLOW_COUNT``.
-   * - MBIST start with records queued
-     - Records in a partition's FIFO are discarded and added to
-       ``OVERFLOW_COUNT``. A record in a partition's output register and
-       records already in the top are delivered. Messages in the input queue
-       and the pipeline are dropped and counted in ``DROP_COUNT``, with no
-       record and no violation count. Arriving messages are dropped and
-       counted until the clear pass after the run ends.
+   * - MBIST start with traffic and records queued
+     - Groups in a partition's input register and input queue are dropped and
+       counted in ``DROP_COUNT``. Messages that have left SCH but not yet been
+       checked lose their results and are counted as drops, with no record
+       and no violation count. Records in the FIFO are flushed and counted in
+       ``OVERFLOW_COUNT``. A record in the partition's output register and
+       records already in the top are delivered. ``DROP_COUNT`` takes these drops at four per cycle, so it
+       settles some cycles later (specification, section Memory BIST, Start
+       with traffic). Arriving messages are dropped and counted until the
+       clear pass after the run ends.
    * - MBIST start during a clear pass
      - MBIST takes the macros, and a full clear pass follows the run.
    * - A register access while MBIST runs
@@ -546,6 +575,11 @@ Where requests meet
      - The access ends with ``reg_rdata`` 0 once the cfg side sees
        ``core_ready`` fall. A write that it carried may or may not have taken
        effect.
+   * - An access when ``cfg_rst_n`` falls
+     - It can still be acknowledged up to ``cfg_clk`` cycle 2, counted from
+       the cycle of the fall, and gets no acknowledge after that (section
+       Resets at the ports).
+       A core write that it carried may or may not have taken effect.
    * - ``reg_req`` before the previous ``reg_ack``
      - Ignored.
    * - ``TIMEOUT_LIMIT`` lowered below the age of outstanding entries
