@@ -58,10 +58,22 @@ Resets
 ``core_rst_n``, ``cfg_rst_n`` and ``trst_n`` are asynchronous and active low.
 The block synchronizes the first two itself. Their minimum lengths, the ready
 time after ``core_rst_n`` and the effect of each reset alone are given in the
-specification, section Resets. ``tms`` must be 1 while ``trst_n`` rises, which
-the pad ring's pull-up gives when no tester drives it. With ``test_mode`` at 1
-the reset synchronizers are bypassed, and the tester controls the core and cfg
-resets directly.
+specification, section Resets. With ``test_mode`` at 1 the reset
+synchronizers are bypassed, and the tester controls the core and cfg resets
+directly.
+
+``tms`` must be held at 1 while ``trst_n`` rises, so that the TAP stays in
+Test-Logic-Reset whichever ``tck`` edge sees the release. The timing
+constraints assume this and do not time the release against ``tck``. The pad
+ring's pull-up on ``tms`` gives it when no tester drives the pin.
+
+The register port runs on for two ``cfg_clk`` cycles after ``cfg_rst_n`` falls
+at the pin, because the reset passes a synchronizer. An access in flight can
+still be acknowledged in that time. From the third cycle ``reg_ack`` is 0 and
+``reg_req`` is ignored. A requester that applies ``cfg_rst_n`` must therefore
+take an acknowledge in those two cycles as the end of its access, and must
+not wait for one after them. The cycle-by-cycle behaviour is given in the
+interface description, section Resets at the ports.
 
 The resets may be applied in any order and alone. A software sequence after
 power-up releases ``cfg_rst_n`` and ``core_rst_n``, waits until
@@ -168,7 +180,8 @@ Hand-off views
    * - TAP instruction table
      - the specification, section TAP
    * - chain list
-     - every scan chain of both levels with its ports and length
+     - every scan chain of both levels in shift order, with its ports, length
+       and polarity (section Scan)
    * - test results
      - scan shift simulation through every chain and the MBIST simulation,
        both on the final netlists
@@ -202,12 +215,94 @@ Scan
 ----
 
 Scan uses ``test_mode`` at 1, with ``scan_en`` at 1 to shift and 0 to
-capture, and ``core_clk`` and ``cfg_clk`` at 100 MHz from one source. The
-block has 8 top chains on ``scan_in`` and ``scan_out`` and 16 chains per
-partition on ``link_scan_in`` and ``link_scan_out``, bit 16 *L* + *c* for
-chain *c* of partition *L*. Chains at each level are balanced within one
-flip-flop. The SRAMs keep their contents while shifting, and the TCK domain
-is not on the chains, so the TAP can be used between scan loads.
+capture, and ``core_clk`` and ``cfg_clk`` at 100 MHz from one source. The SRAMs
+keep their contents while shifting, and the TCK domain is not on the chains,
+so the TAP can be used between scan loads. Chain *c* of partition *L* is bit
+16 *L* + *c* of ``link_scan_in`` and ``link_scan_out``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 20 22 34
+
+   * - level
+     - chains
+     - flops per chain
+     - flops
+     - lockup latches
+   * - partition
+     - 16
+     - 315 to 316
+     - 5,043 on ``core_clk``
+     - none
+   * - top
+     - 8
+     - 489 to 490
+     - 3,913, of which 3,753 on ``core_clk`` and 160 on ``cfg_clk``
+     - one, on chain 0, from ``core_clk`` to ``cfg_clk``
+
+The chains are stitched by placement after global placement. The figures are
+from the chain lists that the stitch stage wrote on the placed databases of
+the two levels.
+
+Chain list
+~~~~~~~~~~
+
+Each level's chain list (``chains.txt``) gives its chains in shift order from
+``scan_in`` to ``scan_out``. Lines that begin with ``#`` are comments. Each
+chain line is followed by one line for each element of the chain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - line
+     - fields, separated by spaces
+   * - chain
+     - ``chain``, index, input port, output port, flops, lockup latches,
+       ``scan_out`` inverted (0 or 1)
+   * - element
+     - position from 0 at ``scan_in``, ``flop`` or ``lockup``, instance,
+       clock, output inverted (0 or 1)
+
+Every scan flop is an ``SDFH`` cell that passes its ``QN`` to the next scan
+input, so every flop shifts out the complement of the bit that it took in. A
+lockup latch passes its bit unchanged and adds no shift cycle, so a chain
+shifts in as many cycles as it has flops. The last field of an element line is
+1 when that element's output is the complement of the bit applied at
+``scan_in``. A flop holds the bit at its scan input, whose polarity is the last
+field of the element before it (0 for the first flop). The last field of a
+chain line gives the polarity at ``scan_out``, which is 1 for an odd number of
+flops. The top's lockup latch is a ``DLLx1`` on the clock of the flop before
+it, transparent while that clock is low.
+
+Shift simulation
+~~~~~~~~~~~~~~~~
+
+The scan shift simulation runs a level's netlist with the kit's cell models
+and the macro models. It holds ``test_mode``, ``scan_en``, ``core_rst_n`` and
+``cfg_rst_n`` at 1 and ``trst_n`` at 0, shifts zeros, ones, alternating and
+scrambled bits through every chain, and compares every bit at ``scan_out``
+with the chain list, polarity included.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - target
+     - netlist and chains
+   * - ``make scan-sim-link``
+     - the partition, 16 chains
+   * - ``make scan-sim-top``
+     - the top with the partition's netlist in its eight places, 8 top chains
+       and 128 partition chains
+
+Both targets take the netlist of the stitch stage. A later stage is named with
+``SCAN_LINK_STAGE`` or ``SCAN_TOP_STAGE``, as ``final`` for a routed level
+(``make scan-sim-link SCAN_LINK_STAGE=final``), and the hand-off results are
+made that way. ``make scan-sim-selftest`` shows the simulation failing on a
+cut chain at each level, on the partition before stitching and on a chain list
+that lacks a chain. ``make check-scan-link`` and ``make check-scan-top`` hold
+the stitched layouts to the chain rules and compare the chain lists with them.
 
 
 What the chip owns
