@@ -5,7 +5,8 @@ Bilaspur-MTR design review
 The architecture was reviewed before design work by working concrete cases
 through it and recomputing its budgets. Each finding keeps its failing case,
 its severity, the fix made or the reason for none, and the testbench run or
-flow run that must show the case. Results are kept in the run records.
+flow run that must show the case. The later findings also say whether the
+design as built handles the case. Results are kept in the run records.
 
 .. list-table:: Findings on the architecture
    :header-rows: 1
@@ -28,8 +29,8 @@ flow run that must show the case. Results are kept in the run records.
        table row invalid and every bin zero in 128 cycles. Messages are
        dropped and counted until it ends, and the first message is accepted
        132 cycles after ``core_rst_n`` rises.
-     - ``test=resets``, the four-state reset simulation, gate-level runs from
-       all ones
+     - ``test=resets`` from a random state, and the same run in four-state
+       simulation (``make sim4``). No gate-level run from all ones exists.
    * - R2
      - high
      - A register read of a histogram bin waited for a free read port. The
@@ -39,7 +40,7 @@ flow run that must show the case. Results are kept in the run records.
        displaces is not applied and is counted in ``HIST_LOST0`` or
        ``HIST_LOST1``. The partition acknowledges within 11 cycles and the top
        within 20 ``cfg_clk`` cycles.
-     - ``test=hist_read``
+     - ``test=workload``, ``test=registers``
    * - R3
      - high
      - The sweep used only a bank's idle read slots. With 4 banks at the
@@ -50,7 +51,7 @@ flow run that must show the case. Results are kept in the run records.
        ``BANKS`` is 4 or 8. The specification states the sweep period under
        rated traffic and that traffic reading one bank in every cycle delays
        that bank's timeouts for as long as it lasts, within the range rule.
-     - Murphi pipeline model, ``test=timeout``
+     - Murphi pipeline model (``make model``), ``test=timeout``
    * - R4
      - medium
      - The record FIFO was read at the edge that writes it, so an empty FIFO
@@ -69,7 +70,7 @@ flow run that must show the case. Results are kept in the run records.
      - While MBIST owns the macros, messages are dropped and counted,
        messages in flight are dropped with them, and no record is made. The
        clear pass follows every run and every stopped run.
-     - ``test=tap_mbist``
+     - ``test=tap``
    * - R6
      - low
      - ``BANKS`` of 5 to 7 cannot keep 1,024 entries in 88 macros, and a bank
@@ -125,12 +126,13 @@ flow run that must show the case. Results are kept in the run records.
 
 .. list-table:: Findings on later changes
    :header-rows: 1
-   :widths: 5 8 32 33 22
+   :widths: 5 7 25 25 20 18
 
    * - no.
      - severity
      - failing case
      - resolution
+     - as built
      - covered by
    * - R12
      - high
@@ -142,6 +144,8 @@ flow run that must show the case. Results are kept in the run records.
        marks the entry expired instead of freeing it. An expired entry is
        retired silently, so a late response gives exactly one ``TIMEOUT``
        either way.
+     - Handled. The sweep writes the expired bit in RD, and the check unit
+       tests the latency and retires expired entries silently.
      - ``test=timeout``
    * - R13
      - medium
@@ -150,7 +154,9 @@ flow run that must show the case. Results are kept in the run records.
      - The FIFO is flushed when MBIST takes the macros, its records are
        counted in ``OVERFLOW_COUNT``, and it is not read until the clear pass
        after the run ends. A record already in the output register is kept.
-     - ``test=tap_mbist``
+     - Handled. The flush comes one cycle after ``bist_mode`` reaches the
+       partition.
+     - ``test=tap``
    * - R14
      - medium
      - With ``core_clk`` and ``cfg_clk`` declared asynchronous in every mode,
@@ -159,26 +165,34 @@ flow run that must show the case. Results are kept in the run records.
      - In shift and capture the two clocks come from one source in phase,
        within 100 ps at the pins, and every path between them is timed. A
        lockup latch is placed where a chain changes tree.
-     - sign-off slack in shift and capture at SS and FF, scan shift
-       simulation through every chain
+     - Handled. Top chain 0 changes tree once, through one lockup latch.
+     - ``make scan-sim-top``, ``make check-scan-top``, sign-off slack in
+       shift and capture at SS and FF
    * - R15
      - high
      - A new entry whose stamp is slightly newer than ``time_now`` looks
        almost 2\ :sup:`32` units old to the sweep and times out at once.
      - An age or latency with bit 31 set counts as zero. The rule limit +
-       sweep interval < 2\ :sup:`31` keeps every real age below bit 31.
-     - ``test=timeout``
+       sweep interval + stamp lead < 2\ :sup:`31` keeps every real age and
+       latency below bit 31.
+     - Handled. The stamp lead was added to the rule after the tag model
+       found the latency wrap.
+     - ``test=rules``, ``test=timeout``
    * - R16
      - medium
      - Nothing marked the empty half of a 128-bit beat, so a beat with one
        record could not be told from one whose second record was all zeros.
      - Bit 63 of every record is its valid bit, the first record is in the
        low half, and an empty half is all zeros.
-     - ``test=violations``
+     - Handled.
+     - the beat check of every run, ``test=latency`` and ``test=overflow``
+       for beats with two records
    * - R17
      - low
      - A 64-bit bin read as two 32-bit words could tear when an update fell
        between the two reads.
      - The low-word read saves the high word from the same SRAM access, and
        the high-word read returns the saved value.
-     - ``test=hist_read``
+     - Handled. A high-word read before any low-word read of its lane
+       returns an unreset register.
+     - ``test=workload``
