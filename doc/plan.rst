@@ -402,8 +402,9 @@ outcome.
      -
 
 A response checks opcode first, then length, then latency. The latency is
-``response.ts - entry.ts`` and the age is ``time_now - entry.ts``, both under
-the rule above. The limit is ``TIMEOUT_LIMIT``. A response that finds an
+``response.ts - entry.ts`` and the age is ``time_now - entry.ts``, with
+``time_now`` of the cycle in which the sweep reads the entry, both under the
+rule above. The limit is ``TIMEOUT_LIMIT``. A response that finds an
 expired entry retires it silently, even when its opcode or length differ, and
 a request that finds one replaces it without a violation. A late response
 therefore gives exactly one ``TIMEOUT``, from the sweep or from the response,
@@ -483,10 +484,11 @@ is
    lead < 2\ :sup:`31` units (2.68 s).
 
 The stamp lead is the amount by which a response's stamp can be ahead of the
-time base that the sweep compares against. ``time_now`` is ``time_in`` two
-cycles late, and the sweep uses it one cycle later still, so a stamp that is
-no newer than ``time_in`` in the cycle in which its message is at the pins
-leads by at most 3 units. A stamp made ahead of ``time_in`` adds its own lead.
+time base that the sweep compares against. The sweep compares in RD against
+``time_now`` of the cycle before, and ``time_now`` is ``time_in`` two cycles
+late, so that time base trails ``time_in`` by 3 cycles. A stamp that is no
+newer than ``time_in`` in the cycle in which its message is at the pins
+therefore leads by at most 3 units. A stamp made ahead of ``time_in`` adds its own lead.
 With the largest limit and a lead of 3 units, the interval may be up to
 2\ :sup:`30` - 3 units (1.34 s), and under the rated traffic it is a few
 hundred cycles.
