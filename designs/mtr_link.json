@@ -40,7 +40,7 @@
    "+test=registers",
    "+test=resets",
    "+test=tap",
-   "+test=mbist_fault +sram_fault_path=u_link3.u_bank5 +sram_fault_addr=77 +sram_fault_bit=9"
+   "+test=mbist_fault +sram_fault_path=u_link3.g_bank[5] +sram_fault_addr=77 +sram_fault_bit=9"
   ],
   "timescale": "1ns/1ps"
  },
