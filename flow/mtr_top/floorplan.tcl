@@ -8,9 +8,6 @@ foreach lef $extra_lefs {
     read_lef $lef
 }
 read_libraries
-foreach lib $extra_libs {
-    read_liberty $lib
-}
 read_verilog $build/synth.v
 link_design $block
 read_constraints
@@ -106,12 +103,13 @@ dict for {link slot} $slots {
 }
 
 # wire strips
-# Cells stay in the hub and the spine. The south strip, the north strip west of the hub and the
-# channels carry wires only.
+# The placer keeps the logic in the hub and the spine. The south strip, the north strip west of
+# the hub and the channels carry wires, and take only the buffers that repair and the clock
+# trunk set beside the partitions' pins, so their blockages are soft.
 set hub_west [expr {$west_column + 2 * $slot_pitch - $macro_halo}]
 set east_column [expr {$west_column + 5 * $slot_pitch + $slot_width}]
-create_blockage -region [list $m $m [expr {$die_width - $m}] [expr {$south_row + $slot_height}]]
-create_blockage -region [list $m $north_row $hub_west [expr {$die_height - $m}]]
+create_blockage -soft -region [list $m $m [expr {$die_width - $m}] [expr {$south_row + $slot_height}]]
+create_blockage -soft -region [list $m $north_row $hub_west [expr {$die_height - $m}]]
 
 set report [open $build/floorplan.txt w]
 puts $report [format "partition %.2f x %.2f um, %d pins north, %d south, %d scan" $slot_width $slot_height $north_pins $south_pins $scan_pins]

@@ -82,21 +82,23 @@ set_io_pin_constraint -pin_names [concat scan_en test_mode [bits scan_in 0 7] [b
 
 # notch edges
 # place_pins leaves the inner edges of the L alone, so these pins are set one by one, on every
-# fourth track and wholly inside the die. Clocks and resets sit at the inner corner where the
-# trunk starts, the record stream beside the hub, and the time base and the register port on
-# the notch's south edge.
+# fourth track. Clocks and resets sit at the inner corner where the trunk starts, the record
+# stream beside the hub, and the time base and the register port on the notch's south edge.
+# The router takes the notch for an obstruction and flags a pin one track from it, so each pin
+# stops two tracks short of its edge.
 set track 0.048
 set pitch [expr {4 * $track}]
 set depth 0.084
+set inset [expr {2 * $track}]
 set y [expr {(ceil(($notch_y + 4.0) / $track) * $track) + 0.012}]
 foreach pin [concat core_clk cfg_clk core_rst_n cfg_rst_n rec_valid rec_ready [bits rec_data 0 127]] {
-    place_pin -pin_name $pin -layer $pin_layers_horizontal -location [list [expr {$notch_x - $depth / 2}] $y] \
+    place_pin -pin_name $pin -layer $pin_layers_horizontal -location [list [expr {$notch_x - $inset - $depth / 2}] $y] \
         -pin_size [list $depth 0.024]
     set y [expr {$y + $pitch}]
 }
 set x [expr {(ceil(($notch_x + 4.0) / $track) * $track) + 0.012}]
 foreach pin [concat [bits time_in 0 47] reg_req reg_we reg_ack [bits reg_addr 0 15] [bits reg_wdata 0 31] [bits reg_rdata 0 31]] {
-    place_pin -pin_name $pin -layer $pin_layers_vertical -location [list $x [expr {$notch_y - $depth / 2}]] \
+    place_pin -pin_name $pin -layer $pin_layers_vertical -location [list $x [expr {$notch_y - $inset - $depth / 2}]] \
         -pin_size [list 0.024 $depth]
     set x [expr {$x + $pitch}]
 }
