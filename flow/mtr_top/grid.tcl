@@ -44,7 +44,9 @@ pdngen
 
 # bumps
 # Bumps stand at the bump pitch over the whole L, VDD and VSS alternating in both directions.
-# Each one feeds the M9 strap of its net beneath it; the list is signoff's power sources.
+# Each one feeds the M9 strap of its net beneath it along the length of its pad, so the list of
+# signoff's power sources holds a row of points on the strap for every bump; a single point
+# would crowd a bump's whole current into one spot of the thin M9.
 set block [ord::get_db_block]
 set straps {}
 foreach net {VDD VSS} {
@@ -57,6 +59,7 @@ foreach net {VDD VSS} {
     }
 }
 set sources {VDD {} VSS {}}
+set bumps {VDD 0 VSS 0}
 set x0 [microns [$core xMin]]
 set y0 [microns [$core yMin]]
 for {set column 0} {$x0 + ($column + 0.5) * $bump_pitch < [microns [$core xMax]]} {incr column} {
@@ -67,7 +70,12 @@ for {set column 0} {$x0 + ($column + 0.5) * $bump_pitch < [microns [$core xMax]]
         foreach strap [dict get $straps $net] {
             lassign $strap left bottom right top
             if {abs(($left + $right) / 2 - $x) < 2 * $bump_strap && $bottom <= $y && $y <= $top} {
-                dict lappend sources $net [format {["M9", %.3f, %.3f]} [expr {($left + $right) / 2}] $y]
+                for {set along [expr {-$bump_pad / 2}]} {$along <= $bump_pad / 2} {set along [expr {$along + $bump_point_step}]} {
+                    if {$bottom <= $y + $along && $y + $along <= $top} {
+                        dict lappend sources $net [format {["M9", %.3f, %.3f]} [expr {($left + $right) / 2}] [expr {$y + $along}]]
+                    }
+                }
+                dict incr bumps $net
                 break
             }
         }
@@ -83,7 +91,7 @@ close $listing
 
 set report [open $build/grid.txt w]
 dict for {net points} $sources {
-    puts $report [format "%s bumps %d" $net [llength $points]]
+    puts $report [format "%s bumps %d, feed points %d" $net [dict get $bumps $net] [llength $points]]
 }
 close $report
 
