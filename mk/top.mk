@@ -7,14 +7,21 @@ PARTITION_VIEWS ?= $(BUILD)/mtr_link/views
 # The partitions are black boxes here: synthesis reads only the partition's ports.
 TOP_RTL := $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/top/*.sv)) rtl/link/mtr_link.sv
 TOP_SDC := $(sort $(wildcard constraints/mtr_top/*.sdc))
-TOP_VIEWS := $(PARTITION_VIEWS)/mtr_link.lef $(PARTITION_VIEWS)/mtr_link_SS.lib
+TOP_VIEWS := $(PARTITION_VIEWS)/mtr_link.lef $(PARTITION_VIEWS)/mtr_link_SS.lib $(PARTITION_VIEWS)/mtr_link_FF.lib
 TOP_SETUP := flow/lib/flow.tcl flow/mtr_top/setup.tcl $(TOP_SDC) $(TOP_VIEWS) tools/tools.mk $(wildcard $(PNR_HOOKS)/*.tcl)
-TOP_ENV = FLOW_BLOCK=mtr_top FLOW_BUILD=$(TOP_BUILD) FLOW_HOOKS=$(PNR_HOOKS) PARTITION_VIEWS=$(PARTITION_VIEWS)
+TOP_SCENES := flow/mtr_top/scenes.tcl $(TOP_SETUP)
 
-.PHONY: top top-synth top-floorplan top-grid top-pins top-scan top-place top-clock top-checks top-early \
+# The clock tree starts from the placed database until the chains are stitched.
+TOP_CLOCK_FROM ?= place
+
+TOP_ENV = FLOW_BLOCK=mtr_top FLOW_BUILD=$(TOP_BUILD) FLOW_HOOKS=$(PNR_HOOKS) PARTITION_VIEWS=$(PARTITION_VIEWS) \
+	CLOCK_FROM=$(TOP_CLOCK_FROM)
+
+.PHONY: top top-synth top-floorplan top-grid top-pins top-scan top-place top-stitch top-clock top-groute top-route \
+	top-eco top-final top-gds top-image top-checks top-early \
 	check-floorplan check-floorplan-link check-floorplan-top check-floorplan-selftest
 
-top: top-checks
+top: top-checks top-gds
 
 FORCE:
 
@@ -69,12 +76,62 @@ $(TOP_BUILD)/place.key: $(TOP_BUILD)/scan.odb flow/lib/place.tcl $(TOP_SETUP) FO
 $(TOP_BUILD)/place.odb: $(TOP_BUILD)/place.key
 	$(call top_stage,flow/lib/place.tcl,place)
 
-$(TOP_BUILD)/clock.key: $(TOP_BUILD)/place.odb flow/mtr_top/clock.tcl $(TOP_SETUP) FORCE
+$(TOP_BUILD)/stitch.key: $(TOP_BUILD)/place.odb flow/lib/stitch.tcl $(TOP_SETUP) FORCE
+	$(top_key)
+
+$(TOP_BUILD)/stitch.odb: $(TOP_BUILD)/stitch.key
+	$(call top_stage,flow/lib/stitch.tcl,stitch)
+
+$(TOP_BUILD)/clock.key: $(TOP_BUILD)/$(TOP_CLOCK_FROM).odb flow/mtr_top/clock.tcl $(TOP_SCENES) FORCE
 	$(top_key)
 
 $(TOP_BUILD)/clock.odb: $(TOP_BUILD)/clock.key
 	$(call top_stage,flow/mtr_top/clock.tcl,clock)
 
+# global and detailed routing, the last repairs, fill
+$(TOP_BUILD)/groute.key: $(TOP_BUILD)/clock.odb flow/mtr_top/groute.tcl $(TOP_SCENES) FORCE
+	$(top_key)
+
+$(TOP_BUILD)/groute.odb: $(TOP_BUILD)/groute.key
+	$(call top_stage,flow/mtr_top/groute.tcl,groute)
+
+$(TOP_BUILD)/route.key: $(TOP_BUILD)/groute.odb flow/mtr_top/route.tcl $(TOP_SCENES) FORCE
+	$(top_key)
+
+$(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.key
+	$(call top_stage,flow/mtr_top/route.tcl,route)
+
+$(TOP_BUILD)/eco.key: $(TOP_BUILD)/route.odb flow/mtr_top/eco.tcl $(TOP_SCENES) FORCE
+	$(top_key)
+
+$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.key
+	$(call top_stage,flow/mtr_top/eco.tcl,eco)
+
+$(TOP_BUILD)/final.key: $(TOP_BUILD)/eco.odb flow/mtr_top/final.tcl $(TOP_SCENES) FORCE
+	$(top_key)
+
+$(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def &: $(TOP_BUILD)/final.key
+	$(call top_stage,flow/mtr_top/final.tcl,final)
+
+# GDS
+# The kit's cells and the partition's own GDS are merged into the DEF by KLayout. The SRAMs
+# inside the partition have no layout in the kit, so their cells stay empty.
+TOP_KIT := $(FLOW_HOME)/platforms/asap7
+TOP_LEFS := $(TOP_KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(TOP_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(PARTITION_VIEWS)/mtr_link.lef
+TOP_CELL_GDS := $(foreach vt,R L SL,$(TOP_KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(PARTITION_VIEWS)/mtr_link.gds
+
+# The technology file names its LEFs from the DEF's folder, or the GDS loses its vias.
+$(TOP_BUILD)/klayout.lyt: $(TOP_KIT)/KLayout/asap7.lyt mk/top.mk
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+		--lef-files $(TOP_LEFS) --reference-dir $(TOP_BUILD)
+
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(TOP_BUILD)/klayout.lyt $(TOP_CELL_GDS)
+	GDS_ALLOW_EMPTY='fakeregfile_.*' $(TOP_PIN) klayout -zz -rd design_name=mtr_top -rd in_def=$< \
+		-rd in_files="$(TOP_CELL_GDS)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(TOP_BUILD)/klayout.lyt \
+		-rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(TOP_BUILD)/gds.log 2>&1 || { tail -20 $(TOP_BUILD)/gds.log; exit 1; }
+
+# The checks leave their mark only when they pass, so a failing run is never taken as done.
 $(TOP_BUILD)/checks.key: $(TOP_BUILD)/place.odb flow/lib/checks.tcl $(TOP_SETUP) FORCE
 	$(top_key)
 
@@ -90,8 +147,23 @@ top-grid: $(TOP_BUILD)/grid.odb
 top-pins: $(TOP_BUILD)/pins.odb
 top-scan: $(TOP_BUILD)/scan.odb
 top-place: $(TOP_BUILD)/place.odb
+top-stitch: $(TOP_BUILD)/stitch.odb
 top-clock: $(TOP_BUILD)/clock.odb
+top-groute: $(TOP_BUILD)/groute.odb
+top-route: $(TOP_BUILD)/route.odb
+top-eco: $(TOP_BUILD)/eco.odb
+top-final: $(TOP_BUILD)/final.odb
+top-gds: $(TOP_BUILD)/final.gds
 top-checks: $(TOP_BUILD)/checks.ok
+
+# pictures of the placed and the routed top for the documents
+top-image: $(TOP_BUILD)/place.odb $(TOP_BUILD)/final.def
+	QT_QPA_PLATFORM=offscreen $(TOP_ENV) FLOW_DEF=$(TOP_BUILD)/place.def FLOW_IMAGE=$(TOP_BUILD)/placed.png \
+		openroad -no_init -no_splash -exit flow/mtr_top/image.tcl > $(TOP_BUILD)/image.log 2>&1
+	magick $(TOP_BUILD)/placed.png -colors 16 PNG8:doc/images/mtr_top_placed.png
+	QT_QPA_PLATFORM=offscreen $(TOP_ENV) FLOW_DEF=$(TOP_BUILD)/final.def FLOW_IMAGE=$(TOP_BUILD)/routed.png \
+		openroad -no_init -no_splash -exit flow/mtr_top/image.tcl >> $(TOP_BUILD)/image.log 2>&1
+	magick $(TOP_BUILD)/routed.png -colors 16 PNG8:doc/images/mtr_top_routed.png
 
 top-early: $(TOP_BUILD)/checks.ok
 	signoff run signoff/mtr_top.toml --early $(TOP_BUILD)/place.def

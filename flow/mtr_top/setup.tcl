@@ -5,6 +5,7 @@ set macro_masters {}
 
 # hardened partition, as written by the partition flow
 set partition mtr_link
+set partition_count 8
 set extra_lefs [list $::env(PARTITION_VIEWS)/$partition.lef]
 set extra_libs [list $::env(PARTITION_VIEWS)/${partition}_$timing_corner.lib]
 
@@ -28,6 +29,8 @@ set strap_pitch_m5 5.4
 set strap_pitch_m6 5.4
 set strap_pitch_m7 10.8
 set bump_pitch 50.0
+set bump_pad 16.0
+set bump_point_step 2.0
 
 # routing
 set top_layer M7
@@ -38,9 +41,34 @@ set pin_layers_vertical M5
 
 # scan
 set scan_chains 8
+set scan_clock_exclude {tck}
 
 # placement
 set place_density 0.60
 
 # constraints
 set modes {func shift capture mbist}
+
+# clock trees and timing repair
+# mbist times exactly like func, so the flow repairs three modes. The trunk to the partitions'
+# pins gets 20 ps of the hierarchy's 100 ps of skew, and the whole tree is built to the same.
+set scene_modes {func capture shift}
+set analysis_corners {SS FF}
+set tree_skew 20
+set trunk_skew 20
+set clock_slew 60
+# Repeaters at most 60 um apart keep the wire's share of the trunk small. Wire delay does not
+# scale with the corner, so long unbuffered runs to the far partitions balanced at the slow
+# corner spread them by over 30 ps at the fast one.
+set clock_repeater_distance 60
+set trunk_pad BUFx2_ASAP7_75t_R
+set latency_buffer BUFx4_ASAP7_75t_R
+set setup_margin 20
+set hold_margin 10
+
+# routing
+set bottom_layer M2
+set clock_bottom_layer M4
+
+# fill
+set filler_masters {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -1,0 +1,89 @@
+source flow/lib/flow.tcl
+source flow/mtr_top/scenes.tcl
+open_scenes route
+
+# The route stage's extraction times the layout, since this session must not extract before
+# the database is saved.
+read_spef $build/route.spef
+report_stage eco_before
+
+# nothing to mend: the routed layout passes on unchanged
+set failing [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+foreach scene [sta::scenes] {
+    foreach side {max min} {
+        if {[sta::worst_slack_scene $scene $side] < 0} {
+            incr failing
+        }
+    }
+}
+if {$failing == 0} {
+    file copy -force $build/route.odb $build/eco.odb
+    file copy -force $build/route.spef $build/eco.spef
+    set report [open $build/eco_nets.txt w]
+    puts $report "nothing to mend, the routed layout is passed on"
+    close $report
+    exit
+}
+
+# cells and connections as routed
+set chip [ord::get_db_block]
+proc placed {inst} {
+    list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]
+}
+
+proc pins_of {net} {
+    lsort [lmap term [$net getITerms] {string cat [[$term getInst] getName]/[[$term getMTerm] getName]}]
+}
+
+set cells {}
+foreach inst [$chip getInsts] {
+    dict set cells [$inst getName] [placed $inst]
+}
+set connections {}
+foreach net [$chip getNets] {
+    if {![$net isSpecial]} {
+        dict set connections [$net getName] [pins_of $net]
+    }
+}
+
+# repair on the extracted wires
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin 0
+detailed_placement
+
+# A net whose pins changed, or whose cells moved or were resized, loses its wires and is
+# routed again; every other wire stays as it is.
+set touched {}
+foreach inst [$chip getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells $name] || [dict get $cells $name] ne [placed $inst]} {
+        foreach term [$inst getITerms] {
+            set net [$term getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched $net 1
+            }
+        }
+    }
+}
+foreach net [$chip getNets] {
+    if {![$net isSpecial] && (![dict exists $connections [$net getName]] || [dict get $connections [$net getName]] ne [pins_of $net])} {
+        dict set touched $net 1
+    }
+}
+foreach net [dict keys $touched] {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+global_route -end_incremental
+detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -output_drc $build/eco_drc.rpt
+
+save_stage eco
+
+set report [open $build/eco_nets.txt w]
+puts $report "nets routed again: [dict size $touched]"
+close $report
+extract_for_timing $build/eco.spef
+report_stage eco

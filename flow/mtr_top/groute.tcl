@@ -1,0 +1,105 @@
+source flow/lib/flow.tcl
+source flow/mtr_top/scenes.tcl
+open_scenes clock
+
+set_routing_layers -signal $bottom_layer-$top_layer -clock $clock_bottom_layer-$top_layer
+
+# regions of the L
+set chip [ord::get_db_block]
+proc span {link} {
+    set box [[[ord::get_db_block] findInst u_link$link] getBBox]
+    lmap edge [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {microns $edge}
+}
+foreach point [[$chip getDieAreaPolygon] getPoints] {
+    lassign $point x y
+    if {$x > 0 && $x < [[$chip getDieArea] xMax] && $y > 0 && $y < [[$chip getDieArea] yMax]} {
+        set notch_x [microns $x]
+        set notch_y [microns $y]
+    }
+}
+lassign [span 1] west_edge south_edge - south_top
+lassign [span 0] - north_bottom - north_top
+lassign [span 3] - - hub_west -
+lassign [span 7] - - east_edge -
+
+proc region {x y} {
+    global partition_count west_edge south_edge south_top north_bottom north_top hub_west east_edge notch_x notch_y
+    for {set link 0} {$link < $partition_count} {incr link} {
+        lassign [span $link] left bottom right top
+        if {$x >= $left && $x <= $right && $y >= $bottom && $y <= $top} {
+            return "over the partitions"
+        }
+    }
+    if {$x >= $notch_x && $y > $south_top} {
+        return "notch strip"
+    }
+    if {$y > $south_top && $y < $north_bottom} {
+        return spine
+    }
+    if {$y >= $north_bottom && $x >= $hub_west} {
+        return hub
+    }
+    if {$y > $north_top} {
+        return "north strip"
+    }
+    if {$y < $south_edge} {
+        return "south strip"
+    }
+    if {$x < $west_edge || $x > $east_edge} {
+        return "side strips"
+    }
+    return channels
+}
+
+# overflow of one congestion map, in tracks, by region
+proc overflow_by_region {map} {
+    set found {}
+    set file [open $map]
+    while {[gets $file line] >= 0} {
+        regexp {congestion:(\d+)} $line -> over
+        if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+            dict incr found [region [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] $over
+        }
+    }
+    close $file
+    return $found
+}
+
+# congestion first
+# Each round of the route leaves its map, so that the crowded regions are known before the
+# routes are taken on, also when the route ends without overflow.
+file delete {*}[glob -nocomplain $build/groute_congestion*.rpt]
+set failed [catch {
+    global_route -congestion_iterations 50 -congestion_report_file $build/groute_congestion.rpt \
+        -congestion_report_iter_step 1
+} message]
+set maps [lsort -dictionary [glob -nocomplain $build/groute_congestion-*.rpt]]
+set report [open $build/groute_congestion.txt w]
+foreach map [concat [lrange $maps 0 0] [lrange $maps end end] [glob -nocomplain $build/groute_congestion.rpt]] {
+    puts $report "[file tail $map]:"
+    dict for {name over} [overflow_by_region $map] {
+        puts $report [format "  %-20s %6d tracks over" $name $over]
+    }
+}
+puts $report [expr {$failed ? "overflow left: $message" : "no overflow after [llength $maps] rounds"}]
+close $report
+if {$failed} {
+    error $message
+}
+estimate_parasitics -global_routing
+
+# repair on the global routes
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/groute_congestion.rpt
+estimate_parasitics -global_routing
+
+report_stage groute
+set report [open $build/groute_clocks.txt w]
+report_clocks $report
+close $report
+
+save_stage groute
