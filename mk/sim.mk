@@ -18,7 +18,7 @@ SIM_RUNS := \
 	+test=registers \
 	+test=resets@+verilator+rand+reset+2@+verilator+seed+11 \
 	+test=tap \
-	+test=mbist_fault@+sram_fault_path=u_link3.u_bank5@+sram_fault_addr=77@+sram_fault_bit=9
+	+test=mbist_fault@+sram_fault_path=u_link3.g_bank[5]@+sram_fault_addr=77@+sram_fault_bit=9
 
 SIM_BIN := $(SIM_DIR)/obj/$(SIM_TOP)
 
@@ -41,7 +41,7 @@ sim: $(SIM_BIN)
 		start=$$(date +%s.%N); \
 		$(SIM_BIN) $$args $(SIM_PERIOD) > $(SIM_DIR)/$$name.log 2>&1; \
 		end=$$(date +%s.%N); \
-		result=$$(tail -1 $(SIM_DIR)/$$name.log); \
+		result=$$(grep -v '^- ' $(SIM_DIR)/$$name.log | tail -1); \
 		printf '%-60s %-12s %6.1f s\n' "$$name" "$$result" $$(echo "$$end - $$start" | bc); \
 		[ "$$result" = "BENCH PASS" ] || failed=1; \
 	done; \
@@ -49,7 +49,7 @@ sim: $(SIM_BIN)
 
 sim-one: $(SIM_BIN)
 	$(SIM_BIN) +test=$(TEST) $(ARGS) $(SIM_PERIOD) | tee $(SIM_DIR)/$(TEST).log
-	@[ "$$(tail -1 $(SIM_DIR)/$(TEST).log)" = "BENCH PASS" ]
+	@[ "$$(grep -v '^- ' $(SIM_DIR)/$(TEST).log | tail -1)" = "BENCH PASS" ]
 
 cases:
 	cd model && python3 gen_cases.py --out ../tests/cases
@@ -62,4 +62,4 @@ sim4:
 	$(call SIM4_RUN,$(SIM_DIR)/four_state/files.f,$(SIM_TOP),+test=resets +period_ns=1.25) \
 		> $(SIM_DIR)/four_state/run.log 2>&1 || { tail -20 $(SIM_DIR)/four_state/run.log; exit 1; }
 	@[ "$$(grep -c 'unknown after reset' $(SIM_DIR)/four_state/run.log)" = 0 ]
-	@[ "$$(tail -1 $(SIM_DIR)/four_state/run.log)" = "BENCH PASS" ]
+	@[ "$$(grep -v '^- ' $(SIM_DIR)/four_state/run.log | tail -1)" = "BENCH PASS" ]
