@@ -14,6 +14,7 @@ SIM_RUNS := \
 	+test=rules \
 	+test=conflict \
 	+test=overflow \
+	+test=counterexamples \
 	+test=timeout \
 	+test=registers \
 	+test=resets@+verilator+rand+reset+2@+verilator+seed+11 \
@@ -58,7 +59,7 @@ cases:
 sim4:
 	@mkdir -p $(SIM_DIR)/four_state
 	@[ -n "$(SIM4_RUN)" ] || { echo "SIM4_RUN is not defined in tools/tools.mk"; exit 1; }
-	printf '%s\n' $(SIM_RTL) $(SIM_TB) > $(SIM_DIR)/four_state/files.f
+	printf '%s\n' $(SIM_KIT) $(SIM_RTL) $(SIM_TB) > $(SIM_DIR)/four_state/files.f
 	$(call SIM4_RUN,$(SIM_DIR)/four_state/files.f,$(SIM_TOP),+test=resets +period_ns=1.25) \
 		> $(SIM_DIR)/four_state/run.log 2>&1 || { tail -20 $(SIM_DIR)/four_state/run.log; exit 1; }
 	@[ "$$(grep -c 'unknown after reset' $(SIM_DIR)/four_state/run.log)" = 0 ]

@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
 import argparse
+import glob
 import os
+import re
 from collections import defaultdict
 
 from mtr_model import (Top, Msg, record_word, msg_word, LINKS, BANKS, TIMEOUT,
@@ -289,11 +291,61 @@ def timeout_case():
     return case
 
 
+SLOTS = {"req0": REQ0, "req1": REQ1, "rsp0": RSP0, "rsp1": RSP1}
+FIELD = re.compile(r"(tag|opcode|length|requester) (0x[0-9a-fA-F]+|\d+)")
+STAMP = re.compile(r"time stamp T(?: \+ (0x[0-9a-fA-F]+|\d+))?")
+
+
+# The Stimulus lines of a counterexample note, for example
+#   cycle 20  rsp0 tag 0x010 opcode 0x01 length 0x04, time stamp T + 0x80000005
+# where T is time_in in the first cycle of the note.
+def read_note(case, path, start):
+    link = 0
+    last = start
+    in_stimulus = False
+    for text in open(path):
+        text = text.strip()
+        if text.startswith("Stimulus"):
+            in_stimulus = True
+            found = re.search(r"link (\d)", text)
+            link = int(found.group(1)) if found else 0
+            continue
+        if text.startswith("Expected"):
+            break
+        if not in_stimulus or not text.startswith("cycle"):
+            continue
+        cycle = start + int(text.split()[1])
+        rest = text.split(None, 2)[2]
+        for part in re.split(r",\s*(?=req|rsp)", rest):
+            slot = SLOTS[part.split()[0]]
+            fields = {name: int(value, 0) for name, value in FIELD.findall(part)}
+            stamp = STAMP.search(part)
+            ts = None
+            if stamp:
+                ts = case.now(start) + (int(stamp.group(1), 0) if stamp.group(1) else 0)
+            case.put(cycle, link, slot, fields["tag"], fields["opcode"], fields["length"],
+                     ts=ts, requester=fields.get("requester", 0) ^ link)
+            last = max(last, cycle)
+    return last
+
+
+def counterexample_case(directory):
+    case = Case("counterexamples", base_time=0x000055550000)
+    notes = sorted(glob.glob(os.path.join(directory, "murphi_*.txt")))
+    assert notes, "no counterexample notes in " + directory
+    start = 0
+    for path in notes:
+        start = read_note(case, path, start) + 200
+    return case
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default="tests/cases")
     args = parser.parse_args()
-    for case in (rules_case(), conflict_case(), overflow_case(), timeout_case()):
+    cases = (rules_case(), conflict_case(), overflow_case(), timeout_case(),
+             counterexample_case(args.out))
+    for case in cases:
         case.generate(args.out)
 
 
