@@ -296,9 +296,9 @@ FIELD = re.compile(r"(tag|opcode|length|requester) (0x[0-9a-fA-F]+|\d+)")
 STAMP = re.compile(r"time stamp T(?: \+ (0x[0-9a-fA-F]+|\d+))?")
 
 
-# The Stimulus lines of a counterexample note, for example
+# stimulus lines of a counterexample note, such as
 #   cycle 20  rsp0 tag 0x010 opcode 0x01 length 0x04, time stamp T + 0x80000005
-# where T is time_in in the first cycle of the note.
+# with T the time_in of the note's first cycle
 def read_note(case, path, start):
     link = 0
     last = start
