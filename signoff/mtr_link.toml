@@ -54,3 +54,8 @@ output_ns = [0.0, 0.8]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+[[allow]]
+what = "unread_input"
+names = ["rb_wdata[30]", "rb_wdata[31]"]
+reason = "the widest partition register, TIMEOUT_LIMIT, holds 30 bits; bits 31 and 30 of a register write are reserved"
