@@ -67,3 +67,34 @@ output_ns = [0.0, 2.0]
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latch where a scan chain passes from core_clk to cfg_clk; it feeds only a scan input"
+
+[[allow]]
+what = "unread_input"
+names = ["msg*_req_data[0]", "msg*_req_data[1]", "msg*_req_data[2]", "msg*_req_data[3]", 
+    "msg*_req_data[4]", "msg*_req_data[5]", "msg*_req_data[6]", "msg*_req_data[7]", 
+    "msg*_req_data[80]", "msg*_req_data[81]", "msg*_req_data[82]", "msg*_req_data[83]", 
+    "msg*_req_data[84]", "msg*_req_data[85]", "msg*_req_data[86]", "msg*_req_data[87]", 
+    "msg*_req_data[88]", "msg*_req_data[89]", "msg*_req_data[90]", "msg*_req_data[91]", 
+    "msg*_req_data[92]", "msg*_req_data[93]", "msg*_req_data[94]", "msg*_req_data[95]", 
+    "msg*_req_data[96]", "msg*_req_data[97]", "msg*_req_data[98]", "msg*_req_data[99]", 
+    "msg*_req_data[100]", "msg*_req_data[101]", "msg*_req_data[102]", "msg*_req_data[103]", 
+    "msg*_req_data[176]", "msg*_req_data[177]", "msg*_req_data[178]", "msg*_req_data[179]", 
+    "msg*_req_data[180]", "msg*_req_data[181]", "msg*_req_data[182]", "msg*_req_data[183]", 
+    "msg*_req_data[184]", "msg*_req_data[185]", "msg*_req_data[186]", "msg*_req_data[187]", 
+    "msg*_req_data[188]", "msg*_req_data[189]", "msg*_req_data[190]", "msg*_req_data[191]", 
+    "msg*_rsp_data[0]", "msg*_rsp_data[1]", "msg*_rsp_data[2]", "msg*_rsp_data[3]", 
+    "msg*_rsp_data[4]", "msg*_rsp_data[5]", "msg*_rsp_data[6]", "msg*_rsp_data[7]", 
+    "msg*_rsp_data[80]", "msg*_rsp_data[81]", "msg*_rsp_data[82]", "msg*_rsp_data[83]", 
+    "msg*_rsp_data[84]", "msg*_rsp_data[85]", "msg*_rsp_data[86]", "msg*_rsp_data[87]", 
+    "msg*_rsp_data[88]", "msg*_rsp_data[89]", "msg*_rsp_data[90]", "msg*_rsp_data[91]", 
+    "msg*_rsp_data[92]", "msg*_rsp_data[93]", "msg*_rsp_data[94]", "msg*_rsp_data[95]", 
+    "msg*_rsp_data[96]", "msg*_rsp_data[97]", "msg*_rsp_data[98]", "msg*_rsp_data[99]", 
+    "msg*_rsp_data[100]", "msg*_rsp_data[101]", "msg*_rsp_data[102]", "msg*_rsp_data[103]", 
+    "msg*_rsp_data[176]", "msg*_rsp_data[177]", "msg*_rsp_data[178]", "msg*_rsp_data[179]", 
+    "msg*_rsp_data[180]", "msg*_rsp_data[181]", "msg*_rsp_data[182]", "msg*_rsp_data[183]", 
+    "msg*_rsp_data[184]", "msg*_rsp_data[185]", "msg*_rsp_data[186]", "msg*_rsp_data[187]", 
+    "msg*_rsp_data[188]", "msg*_rsp_data[189]", "msg*_rsp_data[190]", "msg*_rsp_data[191]", 
+    "time_in[32]", "time_in[33]", "time_in[34]", "time_in[35]", "time_in[36]", "time_in[37]", 
+    "time_in[38]", "time_in[39]", "time_in[40]", "time_in[41]", "time_in[42]", "time_in[43]", 
+    "time_in[44]", "time_in[45]", "time_in[46]", "time_in[47]"]
+reason = "the block keeps the low 32 bits of every time stamp, and the reserved byte of each message is not used"
