@@ -4,7 +4,7 @@ open_stage clock $analysis_corners
 
 # A route that overflows stops the stage here, with the congestion map beside it.
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-global_route -congestion_report_file $build/groute_congestion.rpt
+global_route -congestion_report_file $build/groute_congestion.rpt -verbose
 
 # timing on the global routes
 estimate_parasitics -global_routing

@@ -6,17 +6,23 @@ open_stage route $analysis_corners
 # the database is saved.
 read_spef $build/route.spef
 
-# nothing to mend: the layout passes on as it is
+# Hold counts as failing under its margin, which the extracted wires often eat into.
 report_stage eco_before
 set failing [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 foreach scene [sta::scenes] {
-    foreach side {max min} {
-        if {[sta::worst_slack_scene $scene $side] < 0} {
-            incr failing
-        }
+    if {[sta::worst_slack_scene $scene max] < 0} {
+        incr failing
+    }
+    if {[sta::time_sta_ui [sta::worst_slack_scene $scene min]] < $hold_margin} {
+        incr failing
     }
 }
+
+# nothing to mend: the layout passes on as it is
+set report [open $build/eco_nets.txt w]
 if {$failing == 0} {
+    puts $report "nets routed again: 0"
+    close $report
     save_stage eco
     file copy -force $build/route.spef $build/eco.spef
     report_stage eco
@@ -77,7 +83,6 @@ detailed_route -bottom_routing_layer M2 -top_routing_layer $top_layer -output_dr
 
 save_stage eco
 
-set report [open $build/eco_nets.txt w]
 puts $report "nets routed again: [dict size $touched]"
 close $report
 extract_for_timing $build/eco.spef

@@ -22,9 +22,13 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# the M5 straps that cross a macro pick up its M4 rails
-define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+# Over the macros the M5 straps stand closer, because their M4 rails take all the macro's
+# current through the M4 to M5 and M5 to M6 vias above them. The grid's halo stays inside the
+# cut rows, so that the rails just beyond them keep their vias up.
+define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo [lrepeat 4 [expr {$macro_halo / 2}]]
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch_macro -offset 0.3
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
 

@@ -19,10 +19,11 @@ set macro_halo 2.16
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set short_row 14.0
-# Straps every 2.7 um, half the kit's pitch, hold the static drop within the partition's
-# 0.4% even if the SRAMs draw three times their estimated power.
+# Straps every 2.7 um, half the kit's pitch, over the logic. Over the SRAMs the M5 straps
+# stand every 0.9 um, since at 2.7 um the vias above a 64-word macro dropped 0.56%.
 set strap_pitch_m5 2.7
 set strap_pitch_m6 2.7
+set strap_pitch_macro 0.9
 
 # routing and fill
 set top_layer M6
