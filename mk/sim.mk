@@ -42,9 +42,10 @@ sim: $(SIM_BIN)
 		start=$$(date +%s.%N); \
 		$(SIM_BIN) $$args $(SIM_PERIOD) > $(SIM_DIR)/$$name.log 2>&1; \
 		end=$$(date +%s.%N); \
-		result=$$(grep -v '^- ' $(SIM_DIR)/$$name.log | tail -1); \
-		printf '%-60s %-12s %6.1f s\n' "$$name" "$$result" $$(echo "$$end - $$start" | bc); \
-		[ "$$result" = "BENCH PASS" ] || failed=1; \
+		last=$$(grep -v '^- ' $(SIM_DIR)/$$name.log | tail -1); \
+		result=$$(grep '^BENCH ' $(SIM_DIR)/$$name.log | tail -1); \
+		printf '%-60s %-12s %6.1f s\n' "$$name" "$${result:-no verdict}" $$(echo "$$end - $$start" | bc); \
+		[ "$$last" = "BENCH PASS" ] || failed=1; \
 	done; \
 	exit $$failed
 
