@@ -45,9 +45,10 @@
    "+test=rules",
    "+test=conflict",
    "+test=overflow",
+   "+test=counterexamples",
    "+test=timeout",
    "+test=registers",
-   "+test=resets",
+   "+test=resets +verilator+rand+reset+2 +verilator+seed+11",
    "+test=tap",
    "+test=mbist_fault +sram_fault_path=u_link3.g_bank[5] +sram_fault_addr=77 +sram_fault_bit=9"
   ],
