@@ -3,7 +3,8 @@ design = "designs/mtr_link.json"
 
 [files]
 synth = "build/mtr_link/synth.v"
-def = "build/mtr_link/place.def"
+def = "build/mtr_link/final.def"
+gds = "build/mtr_link/final.gds"
 
 [[macro]]
 name = "fakeregfile_128x64"

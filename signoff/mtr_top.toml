@@ -4,7 +4,8 @@ patience = 3
 
 [files]
 synth = "build/mtr_top/synth.v"
-def = "build/mtr_top/place.def"
+def = "build/mtr_top/final.def"
+gds = "build/mtr_top/final.gds"
 
 [[macro]]
 name = "fakeregfile_128x64"
