@@ -1,0 +1,28 @@
+# every level from a clean checkout to GDS, then sign-off and the project's own checks;
+# each step runs even when an earlier one fails, and the target fails if any did
+SIGNOFF_JOBS ?= 6
+SIGNOFF_STEPS := \
+	"signoff run signoff/mtr_link.toml -j $(SIGNOFF_JOBS)" \
+	"signoff run signoff/mtr_top.toml -j $(SIGNOFF_JOBS)" \
+	"$(MAKE) check-flat-timing" \
+	"$(MAKE) scan-sim-link SCAN_LINK_STAGE=final" \
+	"$(MAKE) scan-sim-top SCAN_TOP_STAGE=final" \
+	"$(MAKE) check-scan-link check-scan-top" \
+	"$(MAKE) check-mbist-gates" \
+	"$(MAKE) sim4" \
+	"$(MAKE) check-targets" \
+	"$(MAKE) check-floorplan"
+
+.PHONY: signoff layouts
+
+layouts:
+	$(MAKE) link-gds link-views link-equiv
+	$(MAKE) top-gds
+
+signoff: layouts
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+		echo "== $$step"; \
+		eval "$$step" || failed="$$failed\n  $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then printf "failed:$$failed\n"; exit 1; fi
