@@ -1,0 +1,55 @@
+=============================
+Runs of the link partition
+=============================
+
+Each row is one run of the partition's flow that decided something. Slack is sign-off's
+where it ran, else the flow's own on extracted wires at the slow corner (setup) and the
+worse of the slow and fast corners (hold). Overflow is that left after global routing's
+last iteration, DRC the router's markers at the end of detailed routing, and area the
+flow's design area, which counts every cell including taps and buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area
+   * - 001 FIFO pin access
+     - global route
+     - +40.6 ps
+     - 0
+     - +10.9 ps
+     - 0
+     - stopped
+     - 6,500 um2
+   * - 002 port buffers
+     - views, timing sign-off
+     - +32.6 ps
+     - 0
+     - +8.2 ps
+     - 0
+     - 0
+     - 6,507 um2
+   * - 003 macro drop
+     - views, full sign-off
+     - +79.6 ps
+     - 0
+     - +14.0 ps
+     - 0
+     - 0
+     - not kept
+   * - 004 macro straps
+     - views, layout sign-off
+     - +60.3 ps
+     - 0
+     - +13.4 ps
+     - 0
+     - 0
+     - 6,560 um2
+
+Run 001's figures are those of global routing, since detailed routing stopped there.
