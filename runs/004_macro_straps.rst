@@ -43,8 +43,9 @@ groups (``--only slack,electrical,clocks,ir,grid,routing,drc,lvs,placement,equiv
      - 206,960 um
      - 207,840 um
 
-Setup lost 19 ps to the denser straps, whose M5 tracks over the macros the scan and bank
-wires used before. The worst path now ends in the check unit's response register, from
-the scheduler's slot register. The function, logic, power and project groups were not
+Setup fell by 19 ps on another path, which now runs from the scheduler's slot register to
+the check unit's response register. Its cause was not traced: this run differs from run
+003 in its straps and in where the hold buffers went. The picture in
+``doc/images/mtr_link_routed.png`` is this run's layout. The function, logic, power and project groups were not
 run again on this layout; they passed or failed in run 003 for causes outside the flow.
 The drc deck ran on 36 of the die's 136 windows.
