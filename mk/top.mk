@@ -9,13 +9,14 @@ TOP_RTL := $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/top/*.sv)) rtl
 TOP_SDC := $(sort $(wildcard constraints/mtr_top/*.sdc))
 TOP_VIEWS := $(PARTITION_VIEWS)/mtr_link.lef $(PARTITION_VIEWS)/mtr_link_SS.lib $(PARTITION_VIEWS)/mtr_link_FF.lib
 TOP_SETUP := flow/lib/flow.tcl flow/mtr_top/setup.tcl $(TOP_SDC) $(TOP_VIEWS) tools/tools.mk $(wildcard $(PNR_HOOKS)/*.tcl)
-TOP_SCENES := flow/mtr_top/scenes.tcl $(TOP_SETUP)
+TOP_REPAIR := tools/top_hold.tcl
+TOP_SCENES := flow/mtr_top/scenes.tcl $(TOP_REPAIR) $(TOP_SETUP)
 
 # The clock tree starts from the placed database until the chains are stitched.
 TOP_CLOCK_FROM ?= place
 
 TOP_ENV = FLOW_BLOCK=mtr_top FLOW_BUILD=$(TOP_BUILD) FLOW_HOOKS=$(PNR_HOOKS) PARTITION_VIEWS=$(PARTITION_VIEWS) \
-	CLOCK_FROM=$(TOP_CLOCK_FROM)
+	CLOCK_FROM=$(TOP_CLOCK_FROM) TOP_REPAIR=$(TOP_REPAIR)
 
 .PHONY: top top-synth top-floorplan top-grid top-pins top-scan top-place top-stitch top-clock top-groute top-route \
 	top-eco top-final top-gds top-image top-checks top-early \

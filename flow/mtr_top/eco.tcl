@@ -47,11 +47,14 @@ foreach net [$chip getNets] {
 }
 
 # repair on the extracted wires
+remove_fillers
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin 0
+repair_hold $hold_margin
 detailed_placement
+filler_placement [concat $decap_masters $filler_masters]
+global_connect
 
 # A net whose pins changed, or whose cells moved or were resized, loses its wires and is
 # routed again; every other wire stays as it is.

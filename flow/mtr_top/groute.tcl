@@ -90,9 +90,9 @@ estimate_parasitics -global_routing
 
 # repair on the global routes
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/groute_congestion.rpt
 estimate_parasitics -global_routing

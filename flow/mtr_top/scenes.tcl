@@ -1,3 +1,5 @@
+source $::env(TOP_REPAIR)
+
 proc corner_libraries {} {
     global kit vts partition analysis_corners
     set files {}

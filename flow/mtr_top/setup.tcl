@@ -64,11 +64,26 @@ set clock_repeater_distance 60
 set trunk_pad BUFx2_ASAP7_75t_R
 set latency_buffer BUFx4_ASAP7_75t_R
 set setup_margin 20
-set hold_margin 10
+# Every message input starts from a budget of 0 ps for hold, so each picosecond of hold margin
+# costs buffers on up to 2,300 inputs; 5 ps covers what sign-off's extraction reads worse.
+set hold_margin 5
+# Sign-off's extraction read a slew 13% over the router's on long nets across the L.
+set slew_margin 20
+set cap_margin 10
 
 # routing
 set bottom_layer M2
 set clock_bottom_layer M4
 
 # fill
-set filler_masters {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+# The strips and the spine leave about 28,000 um2 of empty rows. Two-site fillers alone took
+# two million instances there, so decaps fill the rows ahead of detailed routing, where the
+# router still sees them; after routing only fillers are added.
+set filler_masters {}
+set decap_masters {}
+foreach vt {R L SL} {
+    lappend filler_masters FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+    foreach size {10 6 4 2 1} {
+        lappend decap_masters DECAPx${size}_ASAP7_75t_$vt
+    }
+}
