@@ -20,18 +20,45 @@ module fakeregfile_128x64 (
   int          addr;
   int          bit_index;
 
+  function automatic bit contains(string text, string part, int from, output int after);
+    for (int i = from; i + part.len() <= text.len(); i++) begin
+      if (text.substr(i, i + part.len() - 1) == part) begin
+        after = i + part.len();
+        return 1;
+      end
+    end
+    after = 0;
+    return 0;
+  endfunction
+
+  function automatic bit path_matches(string text, string pattern);
+    int star;
+    int after;
+    star = -1;
+    for (int i = 0; i < pattern.len(); i++) begin
+      if (pattern[i] == "*") begin
+        star = i;
+      end
+    end
+    if (star < 0) begin
+      return contains(text, pattern, 0, after);
+    end
+    if (!contains(text, pattern.substr(0, star - 1), 0, after)) begin
+      return 0;
+    end
+    return contains(text, pattern.substr(star + 1, pattern.len() - 1), after, after);
+  endfunction
+
   // planted stuck-at-0 cell
   initial begin
     fault_on   = 1'b0;
     fault_addr = '0;
     fault_keep = '1;
     here       = $sformatf("%m");
+    // one '*' in the pattern stands for any text, since a flattened netlist
+    // names a generate block's instances differently from the RTL
     if ($value$plusargs("sram_fault_path=%s", pattern)) begin
-      for (int i = 0; i + pattern.len() <= here.len(); i++) begin
-        if (here.substr(i, i + pattern.len() - 1) == pattern) begin
-          fault_on = 1'b1;
-        end
-      end
+      fault_on = path_matches(here, pattern);
     end
     if (fault_on) begin
       if (!$value$plusargs("sram_fault_addr=%d", addr) || !$value$plusargs("sram_fault_bit=%d", bit_index)) begin
