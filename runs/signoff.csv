@@ -1,0 +1,14 @@
+name,figure,value
+mtr_link,bench_msgs_per_kcycle,4000
+mtr_link,cell_area_um2,3554.9
+mtr_link,core_area_um2,8373.41
+mtr_link,die_area_um2,12830.9
+mtr_link,excepted_endpoints,0
+mtr_link,exceptions,8
+mtr_link,hold_slack_ns,0.013394
+mtr_link,period_ns,1.25
+mtr_link,power_mw,73.7868
+mtr_link,setup_slack_ns,0.060277
+mtr_link,synth_cells,18709
+mtr_link,timed_endpoints,43639
+mtr_link,wire_length_um,207840
