@@ -1,4 +1,4 @@
-include = "signoff/mtr_top.limits.toml"
+include = ["signoff/mtr_top.limits.toml", "signoff/mtr_top.power.toml"]
 design = "designs/mtr_top.json"
 patience = 3
 
