@@ -9,10 +9,10 @@ test: ci-lock test-function test-flow test-early
 ci-lock:
 	signoff lock
 
-# bench, design rules and mutants at both levels; the partition is tested where it stands in the top
+# bench, design rules, coverage and mutants at both levels; the partition is tested where it stands in the top
 test-function:
-	signoff run signoff/mtr_link.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(CI_DIR)/link-function
-	signoff run signoff/mtr_top.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(CI_DIR)/top-function
+	signoff run signoff/mtr_link.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_DIR)/link-function
+	signoff run signoff/mtr_top.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_DIR)/top-function
 
 # the partition through global placement with its failure checks, equivalence of that netlist
 # with the RTL, and the floorplan and scan targets
