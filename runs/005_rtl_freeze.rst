@@ -1,0 +1,64 @@
+RTL freeze
+==========
+
+The RTL is frozen as it stands at commit 4d7bafc, the last change under ``rtl/link``,
+``rtl/top`` and ``rtl/lib``. Later commits changed only the simulation models of the two
+SRAM macros (``rtl/models``, fault planting by a path with one wildcard). Any later RTL change
+needs a reason from a report, a review finding or a failing test.
+
+Freeze was declared when the testbench reached the coverage bar at both levels and the
+partition's layout passed sign-off's layout and timing groups.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - partition ``mtr_link``
+     - top ``mtr_top``
+     - run
+   * - line coverage
+     - 99.21 % (375 of 378)
+     - 98.97 % (771 of 779)
+     - coverage runs tb-cov-link and tb-cov-top
+   * - branch coverage
+     - 98.86 % (173 of 175)
+     - 97.99 % (390 of 398)
+     - the same
+   * - mutants caught, all / control
+     - 28 of 30 / 18 of 20
+     - 28 of 30 / 19 of 20
+     - mutant runs tb-mut-link and tb-mut-top-final
+
+Outlines
+--------
+
+The partition's outline comes from its first synthesis at 53% utilization (cells, taps and
+macros over the core): a die of 76.896 x 166.860 um, 12,830.9 um2, with a core of
+72.576 x 162.540 um inside a 2.16 um margin. The height is 2.17 times the width, because the
+four bank macros and one histogram macro of each column set it at this cell count.
+
+The top's outline is an L in a bounding box of 535.68 x 453.60 um, with the northeast quarter
+(267.84 x 226.80 um, from the inner corner at x = 267.84 um, y = 226.80 um) left to the
+capture controller. Its area is 182,238 um2. These figures are read from the routed DEFs of
+both levels (``DIEAREA``).
+
+Coverage gaps left
+------------------
+
+Counter saturation arms (``link_regs``, ``viol_counters``), case defaults in ``mbist_ctrl``,
+``reg_block`` and ``reg_bridge``, the ``tms`` = 1 arms of Capture-DR and Capture-IR in
+``jtag_tap``, and the reset branch of ``sync_2ff``. No exclusion is used.
+
+Surviving mutants
+-----------------
+
+- ``mtr_top.sv`` ``link_bist_data`` stuck at 1 and ``mbist_collar.sv`` ``data_q`` stuck at 1:
+  the macro models plant only stuck-at-0 cells, which fail at the same address either way.
+- ``check_unit.sv`` bit 1 of ``oldest - entry`` stuck at 0: only the sign bit is read; thought
+  equivalent, not proved.
+- ``table_bank.sv`` ``now - head >= 0`` turned into ``>= 1``: differs only in the first cycle
+  from a zero start while the clear pass holds the sweep off; not proved.
+- ``sram_128x64.sv`` read enable stuck at 1: only adds reads whose data is not used; not proved.
+- ``timeout_sweep.sv`` pointer reset lost, and ``table_bank.sv`` aged test on the forwarded
+  path stuck at 0: both need an absolute check of the sweep phase after reset, which the
+  testbench does not yet make. Listed as weaknesses of the testbench.
