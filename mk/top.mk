@@ -9,11 +9,11 @@ TOP_RTL := $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/top/*.sv)) rtl
 TOP_SDC := $(sort $(wildcard constraints/mtr_top/*.sdc))
 TOP_VIEWS := $(PARTITION_VIEWS)/mtr_link.lef $(PARTITION_VIEWS)/mtr_link_SS.lib $(PARTITION_VIEWS)/mtr_link_FF.lib
 TOP_SETUP := flow/lib/flow.tcl flow/mtr_top/setup.tcl $(TOP_SDC) $(TOP_VIEWS) tools/tools.mk $(wildcard $(PNR_HOOKS)/*.tcl)
-TOP_REPAIR := tools/top_hold.tcl
+TOP_REPAIR := tools/top_repair.tcl
 TOP_SCENES := flow/mtr_top/scenes.tcl $(TOP_REPAIR) $(TOP_SETUP)
 
-# The clock tree starts from the placed database until the chains are stitched.
-TOP_CLOCK_FROM ?= place
+# The clock tree starts from the stitched database; place skips the chains.
+TOP_CLOCK_FROM ?= stitch
 
 TOP_ENV = FLOW_BLOCK=mtr_top FLOW_BUILD=$(TOP_BUILD) FLOW_HOOKS=$(PNR_HOOKS) PARTITION_VIEWS=$(PARTITION_VIEWS) \
 	CLOCK_FROM=$(TOP_CLOCK_FROM) TOP_REPAIR=$(TOP_REPAIR)
@@ -181,8 +181,8 @@ check-floorplan-link: $(BUILD)/mtr_link/place.odb
 		$(foreach lef,$(CELL_LEFS) $(KIT_LEF)/fakeregfile_128x64.lef $(KIT_LEF)/fakeregfile_64x64.lef,--lef $(lef)) \
 		--settings flow/mtr_link/setup.tcl
 
-check-floorplan-top: $(TOP_BUILD)/place.odb
-	$(TOP_ENV) $(CHECK_FLOORPLAN) --level top --def $(TOP_BUILD)/place.def \
+check-floorplan-top: $(TOP_BUILD)/stitch.odb
+	$(TOP_ENV) $(CHECK_FLOORPLAN) --level top --def $(TOP_BUILD)/stitch.def \
 		$(foreach lef,$(CELL_LEFS) $(PARTITION_VIEWS)/mtr_link.lef,--lef $(lef)) --settings flow/mtr_top/setup.tcl
 
 # The check is seen to fail on hand-written layouts that break one target each, and to pass on

@@ -86,7 +86,7 @@ detailed_placement
 # The port budgets count from the mean arrival of the tree, so the constraints are read again.
 read_modes
 estimate_parasitics -placement
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_limits
 repair_timing -setup -setup_margin $setup_margin
 repair_hold $hold_margin
 detailed_placement

@@ -49,7 +49,7 @@ foreach net [$chip getNets] {
 # repair on the extracted wires
 remove_fillers
 global_route -start_incremental
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_limits
 repair_timing -setup -setup_margin 0
 repair_hold $hold_margin
 detailed_placement

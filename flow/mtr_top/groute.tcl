@@ -90,7 +90,7 @@ estimate_parasitics -global_routing
 
 # repair on the global routes
 global_route -start_incremental
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_limits
 repair_timing -setup -setup_margin $setup_margin
 repair_hold $hold_margin
 detailed_placement

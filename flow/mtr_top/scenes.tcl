@@ -50,6 +50,18 @@ proc read_modes {} {
     set_mode [lindex $scene_modes 0]
 }
 
+# Scan enable and test mode are constant in every mode that the flow times, which leaves their
+# nets without a slew. Limits are repaired with them free in the functional mode, as sign-off
+# reads them.
+proc repair_limits {} {
+    global scene_modes slew_margin cap_margin
+    set_mode [lindex $scene_modes 0]
+    set test_ports [get_ports {scan_en test_mode}]
+    unset_case_analysis $test_ports
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+    set_case_analysis 0 $test_ports
+}
+
 # clock arrival at a pin, midway between early and late, rising edge
 proc clock_arrival {pin scene} {
     with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}

@@ -67,8 +67,8 @@ set setup_margin 20
 # Every message input starts from a budget of 0 ps for hold, so each picosecond of hold margin
 # costs buffers on up to 2,300 inputs; 5 ps covers what sign-off's extraction reads worse.
 set hold_margin 5
-# Sign-off's extraction read a slew 13% over the router's on long nets across the L.
-set slew_margin 20
+# On wires over the partitions sign-off read slews up to 41% above the flow's own extraction.
+set slew_margin 30
 set cap_margin 10
 
 # routing
