@@ -1312,7 +1312,9 @@ request.
        banks, printed as ``FIGURE msgs_per_kcycle`` (at least 4,000 per link),
        no drop and no violation, ``RETIRE_COUNT`` and the bins against the
        responses sent, and histogram reads under full load (one lost update
-       per low-word read, the acknowledge bound, the high word)
+       per low-word read, the acknowledge bound, the high word). Sign-off
+       simulates this run on the final netlist for the switching activity of
+       its power and drop analysis.
    * - ``test=latency``
      - input to record latency of exactly 7 cycles on every link, and two
        links in one cycle sharing one beat with the lower link in [63:0]
