@@ -53,3 +53,62 @@ flow's design area, which counts every cell including taps and buffers.
      - 6,560 um2
 
 Run 001's figures are those of global routing, since detailed routing stopped there.
+
+Whole sign-off runs of the partition, on run 004's layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - checks
+     - verdict
+     - setup, hold
+     - drop
+     - notes
+   * - link-final
+     - every check, with --record
+     - FAIL (26 passed)
+     - +60.3 ps SS, +13.4 ps FF
+     - 0.28%
+     - gatesim failed: the planted fault's path did not match the flattened netlist's
+       instance names, so no fault was planted there
+   * - link-gatesim
+     - gatesim
+     - 24 of 24 pass
+     - 
+     - 
+     - after the SRAM models took a path with one wildcard
+
+Runs of the top (records 006 to 008):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS
+     - hold
+     - overflow
+     - DRC
+     - cells
+   * - 006 strips and notch
+     - routed
+     - -6.9 ps (flow)
+     - +9.9 ps (flow, FF)
+     - 0
+     - 0
+     - not kept
+   * - 007 clock trunk
+     - routed
+     - flow's own
+     - flow's own
+     - 0
+     - 0
+     - not kept
+   * - 008 repairs and fill
+     - routed, slack and electrical sign-off
+     - +38.6 ps (sign-off, SS)
+     - +5.4 ps (sign-off, FF)
+     - 0
+     - 0
+     - 26,724
