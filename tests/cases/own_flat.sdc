@@ -1,0 +1,5 @@
+create_clock -name core_clk -period 1250 [get_ports core_clk]
+set_clock_uncertainty -setup 35 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+set_input_delay -clock core_clk 100 [get_ports din]
+set_output_delay -clock core_clk 100 [get_ports dout*]
