@@ -112,3 +112,6 @@ Runs of the top (records 006 to 008):
      - 0
      - 0
      - 26,724
+
+The whole run ``link-pass`` on the same layout, after the model fix, ended in SIGNOFF PASS with
+28 checks passed; its figures equal those of ``link-final``.

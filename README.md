@@ -16,10 +16,9 @@ The specification is [doc/plan.rst](doc/plan.rst), the port and register behavio
 [doc/design_review.rst](doc/design_review.rst) and the notes for chip integration
 [doc/integration.rst](doc/integration.rst).
 
-**Status: not signed off.** The partition `mtr_link` passed every sign-off check on its routed layout: all groups but
-gatesim in the whole run `link-final`, and gatesim in the run `link-gatesim` after a fix to the
-fault-planting path of the SRAM models; a single whole PASS run of the partition was not completed
-before this hand-over. The top `mtr_top` is routed and stitched, but its whole sign-off run has not
+**Status: the design is not signed off.** The partition `mtr_link` is signed off: its whole sign-off run `link-pass` ended in
+SIGNOFF PASS (28 checks passed; frozen, antenna, rebuilt, levels, goals and faults not
+applicable). The top `mtr_top` is routed and stitched, but its whole sign-off run has not
 been made. Open items stand in [signoff/pending](signoff/pending). Unless a row names another run,
 the partition's figures come from its layout built at commit 9ebe45b (RTL unchanged since the freeze at 4d7bafc), the top's from the runs named in the table (run records in
 [runs/](runs/table.rst)).
@@ -28,7 +27,7 @@ the partition's figures come from its layout built at commit 9ebe45b (RTL unchan
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, functional and MBIST | 800 MHz (1.25 ns), SS 0.63 V 100 C, 5% OCV | partition: setup +60.3 ps at SS, hold +13.4 ps at FF, all four modes, three corners | sign-off `link-final` |
+| core clock, functional and MBIST | 800 MHz (1.25 ns), SS 0.63 V 100 C, 5% OCV | partition: setup +60.3 ps at SS, hold +13.4 ps at FF, all four modes, three corners | sign-off `link-final`, equal in `link-pass` |
 | | | top: setup +38.6 ps at SS and hold +5.4 ps at FF in sign-off's slack check; 5 pins of the scan enable net over the slew limit; trunk skew at the eight partition clock pins 19.9 ps (SS) on the routed layout | top runs 007 and 008 (slack and electrical only; flow's own trunk figure) |
 | scan shift and capture | 100 MHz at SS and FF | partition: setup +8.81 ns, hold +13.4 ps | `link-final` |
 | uncertainty, derates, port budgets | 35/8 ps; 5%; 560/500/2200/8000/7000 ps | sdc check passes at both levels | `link-final`; early runs in CI |
@@ -87,7 +86,7 @@ Closed:
   above their bars; RTL freeze at commit 4d7bafc ([runs/005_rtl_freeze.rst](runs/005_rtl_freeze.rst));
 - the partition from RTL to GDS with scan stitched by placement, clock tree, routing, ECO stage
   and hand-off views (LEF, Liberty for SS, TT and FF each written with one corner loaded, netlist,
-  SPEF, SDC), passing every sign-off check over two runs;
+  SPEF, SDC), signed off (SIGNOFF PASS, run `link-pass`);
 - the top floorplan (L outline, slot grid, spine and strips, pins in link order, bumps at 50 um
   pitch with M8 and M9 straps), scan stitching with a lockup latch, clock trunk and routing.
 
@@ -95,7 +94,6 @@ Open (each in [signoff/pending](signoff/pending)):
 - a whole sign-off run of the top, and with it the top's timing, drop, DRC and LVS figures;
 - flat timing and skew through the hierarchy, the summed drop, the MBIST and scan shift
   simulations on the top's final netlist, which all read that run's outputs;
-- a single whole PASS run of the partition (its checks passed over two runs on one layout);
 - six surviving mutants, each explained in runs/005, and a testbench check of the sweep's absolute
   phase after reset.
 
