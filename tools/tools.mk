@@ -19,3 +19,10 @@ SIM4_RUN = $(SIM4) sim -f $(1) --top $(2) --seed $(SIM4_SEED) $(3)
 
 # equivalence of a layout's netlist with the RTL: top, netlist, folder, stages, threads, sources
 EQUIV_SCRIPT := tools/equiv.sh
+
+# the four tools must be installed
+.PHONY: tools-present
+tools-present:
+	@for tool in $(SYNTH) $(PNR) $(SIM4) $(EQUIV); do \
+		command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
