@@ -15,19 +15,21 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # rails and straps
 # M5 and M6 serve the hub and the spine as in the partition. M7 runs over the whole L and meets
-# the partitions' M6 supply pins. The bumps feed a pair of M9 straps (and M8 across them) every
-# bump pitch, so that each bump stands over a strap of its own net.
+# the partitions' M6 supply pins. Nearly all current is the partitions', so M8 and M9 are close
+# to planes: a VDD and a VSS strap every quarter bump pitch on M8, whose straps may be at most
+# 2 um wide, and a wide pair every half bump pitch on M9. Every second M9 pair stands under a
+# column of bumps, so each bump's pad covers a strap of its own net. A strap's offset is that
+# of its centre line.
 set core [[ord::get_db_block] getCoreArea]
-set bump_strap 1.6
-set pair_offset [expr {($bump_pitch - 2 * $bump_strap) / 2}]
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch_m5 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch_m6 -offset 0.5
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch $strap_pitch_m7 -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width $bump_strap -spacing $bump_strap -pitch $bump_pitch -offset $pair_offset
-add_pdn_stripe -grid core -layer M9 -width $bump_strap -spacing $bump_strap -pitch $bump_pitch -offset $pair_offset
+add_pdn_stripe -grid core -layer M8 -width $m8_strap -spacing $strap_gap -pitch [expr {$bump_pitch / 4}] -offset $m8_strap
+add_pdn_stripe -grid core -layer M9 -width $m9_strap -spacing $strap_gap -pitch [expr {$bump_pitch / 2}] \
+    -offset [expr {$bump_pitch / 2 - ($m9_strap + $strap_gap) / 2}]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -58,6 +60,14 @@ foreach net {VDD VSS} {
         }
     }
 }
+set die [$block getDieArea]
+foreach point [[$block getDieAreaPolygon] getPoints] {
+    lassign $point x y
+    if {$x > 0 && $x < [$die xMax] && $y > 0 && $y < [$die yMax]} {
+        set notch_x [microns $x]
+        set notch_y [microns $y]
+    }
+}
 set sources {VDD {} VSS {}}
 set bumps {VDD 0 VSS 0}
 set x0 [microns [$core xMin]]
@@ -67,18 +77,26 @@ for {set column 0} {$x0 + ($column + 0.5) * $bump_pitch < [microns [$core xMax]]
         set x [expr {$x0 + ($column + 0.5) * $bump_pitch}]
         set y [expr {$y0 + ($row + 0.5) * $bump_pitch}]
         set net [expr {($column + $row) % 2 ? "VSS" : "VDD"}]
+        if {$x > $notch_x && $y > $notch_y} {
+            continue
+        }
         foreach strap [dict get $straps $net] {
             lassign $strap left bottom right top
-            if {abs(($left + $right) / 2 - $x) < 2 * $bump_strap && $bottom <= $y && $y <= $top} {
+            if {abs(($left + $right) / 2 - $x) < $bump_pad / 2 && $bottom <= $y && $y <= $top} {
                 for {set along [expr {-$bump_pad / 2}]} {$along <= $bump_pad / 2} {set along [expr {$along + $bump_point_step}]} {
                     if {$bottom <= $y + $along && $y + $along <= $top} {
                         dict lappend sources $net [format {["M9", %.3f, %.3f]} [expr {($left + $right) / 2}] [expr {$y + $along}]]
                     }
                 }
                 dict incr bumps $net
+                set fed 1
                 break
             }
         }
+        if {![info exists fed]} {
+            error [format "no M9 strap of %s under the bump at (%.2f, %.2f)" $net $x $y]
+        }
+        unset fed
     }
 }
 set listing [open $build/power_sources.toml w]

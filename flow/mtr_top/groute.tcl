@@ -92,6 +92,48 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_limits
 repair_timing -setup -setup_margin $setup_margin
+
+# drivers of wires across a partition
+# No repeater fits over a partition, and sign-off reads the far end of such a wire slower
+# than the flow does (140 ps against 91 ps for link 3's valid bit over link 2, on the same
+# parasitics), so every buffer that drives one is set to the strongest size, and kept there.
+set crossing {}
+foreach net [$chip getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set places {}
+    set driver NULL
+    foreach term [$net getITerms] {
+        lassign [$term getAvgXY] found x y
+        if {$found} {
+            lappend places [microns $x] [microns $y]
+        }
+        if {[$term isOutputSignal]} {
+            set driver [$term getInst]
+        }
+    }
+    if {$driver eq "NULL" || ![regexp {^BUFx\w+_(ASAP7_75t_\w+)$} [[$driver getMaster] getName] -> flavour]} {
+        continue
+    }
+    for {set link 0} {$link < $partition_count} {incr link} {
+        lassign [span $link] left bottom right top
+        set below 0
+        set above 0
+        foreach {x y} $places {
+            if {$x > $left && $x < $right} {
+                incr below [expr {$y < $bottom}]
+                incr above [expr {$y > $top}]
+            }
+        }
+        if {$below && $above} {
+            replace_cell [$driver getName] ${crossing_buffer}_$flavour
+            set_dont_touch [get_cells [$driver getName]]
+            lappend crossing [$net getName]
+            break
+        }
+    }
+}
 repair_hold $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/groute_congestion.rpt
@@ -100,6 +142,10 @@ estimate_parasitics -global_routing
 report_stage groute
 set report [open $build/groute_clocks.txt w]
 report_clocks $report
+close $report
+set report [open $build/groute_crossing.txt w]
+puts $report "[llength $crossing] nets across a partition, driven by $crossing_buffer:"
+puts $report [join $crossing \n]
 close $report
 
 save_stage groute

@@ -28,6 +28,9 @@ set short_row 14.0
 set strap_pitch_m5 5.4
 set strap_pitch_m6 5.4
 set strap_pitch_m7 10.8
+set m8_strap 2.0
+set m9_strap 8.0
+set strap_gap 1.04
 set bump_pitch 50.0
 set bump_pad 16.0
 set bump_point_step 2.0
@@ -74,6 +77,7 @@ set cap_margin 10
 # routing
 set bottom_layer M2
 set clock_bottom_layer M4
+set crossing_buffer BUFx24
 
 # fill
 # The strips and the spine leave about 28,000 um2 of empty rows. Two-site fillers alone took
