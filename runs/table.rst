@@ -79,7 +79,16 @@ Whole sign-off runs of the partition, on run 004's layout:
      - 
      - after the SRAM models took a path with one wildcard
 
-Runs of the top (records 006 to 008):
+The whole run ``link-pass`` on the same layout, after the model fix, ended in SIGNOFF PASS with
+28 checks passed; its figures equal those of ``link-final``.
+
+Runs of the top
+===============
+
+Rows are layouts of ``mtr_top`` on the partition's views of their day. Slack is sign-off's
+where it ran, else the flow's own on extracted wires at the slow corner (setup) and the worse
+of the slow and fast corners (hold). Overflow is that left after global routing, DRC the
+router's markers at the end of detailed routing, and area the flow's design area.
 
 .. list-table::
    :header-rows: 1
@@ -87,31 +96,48 @@ Runs of the top (records 006 to 008):
    * - run
      - stage reached
      - WNS
+     - TNS
      - hold
      - overflow
      - DRC
-     - cells
-   * - 006 strips and notch
-     - routed
-     - -6.9 ps (flow)
-     - +9.9 ps (flow, FF)
+     - area
+   * - 006 hard strips
+     - routed, fill stopped
+     - +31.0 ps
+     - 0
+     - +0.5 ps
+     - 0
+     - 530
+     - 106,290 um2
+   * - 006 soft strips, pins one track in
+     - GDS
+     - +54.9 ps
+     - 0
+     - -1.6 ps, mended
+     - 0
+     - 265
+     - 106,303 um2
+   * - 007 clock repeaters, pins two tracks in
+     - GDS, timing sign-off
+     - -39.8 ps
+     - -68.6 ps
+     - +5.1 ps
+     - 0
+     - 0
+     - 106,485 um2
+   * - 008 hold on missed ends only
+     - GDS, timing sign-off
+     - +38.6 ps
+     - 0
+     - +5.4 ps
      - 0
      - 0
      - not kept
-   * - 007 clock trunk
-     - routed
-     - flow's own
-     - flow's own
+   * - 009 chains stitched, 1.6 um M8 and M9
+     - GDS, sign-off without drc
+     - -17.7 ps
+     - -20.9 ps
+     - met, figure not kept
      - 0
      - 0
-     - not kept
-   * - 008 repairs and fill
-     - routed, slack and electrical sign-off
-     - +38.6 ps (sign-off, SS)
-     - +5.4 ps (sign-off, FF)
-     - 0
-     - 0
-     - 26,724
-
-The whole run ``link-pass`` on the same layout, after the model fix, ended in SIGNOFF PASS with
-28 checks passed; its figures equal those of ``link-final``.
+     - 106,347 um2
