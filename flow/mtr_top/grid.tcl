@@ -70,6 +70,7 @@ foreach point [[$block getDieAreaPolygon] getPoints] {
 }
 set sources {VDD {} VSS {}}
 set bumps {VDD 0 VSS 0}
+set pads {VDD {} VSS {}}
 set x0 [microns [$core xMin]]
 set y0 [microns [$core yMin]]
 for {set column 0} {$x0 + ($column + 0.5) * $bump_pitch < [microns [$core xMax]]} {incr column} {
@@ -89,6 +90,7 @@ for {set column 0} {$x0 + ($column + 0.5) * $bump_pitch < [microns [$core xMax]]
                     }
                 }
                 dict incr bumps $net
+                dict lappend pads $net [list $left [expr {max($bottom, $y - $bump_pad / 2)}] $right [expr {min($top, $y + $bump_pad / 2)}]]
                 set fed 1
                 break
             }
@@ -99,6 +101,25 @@ for {set column 0} {$x0 + ($column + 0.5) * $bump_pitch < [microns [$core xMax]]
         unset fed
     }
 }
+# supply pins
+# Each bump's pad is a pin of its net on M9, over the strap beneath it, so that the grid has
+# terminals where the bumps stand. pdngen's own pins where straps meet the die edge go.
+foreach net {VDD VSS} {
+    set term [$block findBTerm $net]
+    if {$term ne "NULL"} {
+        odb::dbBTerm_destroy $term
+    }
+    set term [odb::dbBTerm_create [$block findNet $net] $net]
+    $term setSigType [expr {$net eq "VDD" ? "POWER" : "GROUND"}]
+    $term setIoType INOUT
+    $term setSpecial
+    foreach pad [dict get $pads $net] {
+        set pin [odb::dbBPin_create $term]
+        odb::dbBox_create $pin [[ord::get_db_tech] findLayer M9] {*}[lmap edge $pad {dbu $edge}]
+        $pin setPlacementStatus FIRM
+    }
+}
+
 set listing [open $build/power_sources.toml w]
 puts $listing "# bump feed points of the top's grid, written by the grid step"
 puts $listing "\[power.sources\]"
