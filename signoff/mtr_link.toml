@@ -40,8 +40,13 @@ reason = "scan chains are swapped in and stitched by placement in the layout"
 # from the top's pins (560 ps there plus 100 ps of top wiring); every other input leaves a
 # register in the top's hub or spine; outputs are caught by a register in the top
 [[timing.port]]
-name = ["req_valid*", "req_data*", "rsp_valid*", "rsp_data*"]
+name = ["req_data*", "rsp_data*"]
 input_ns = [0.0, 0.66]
+
+# valid bits: 200 ps of top wiring, for link 3's wires over link 2
+[[timing.port]]
+name = ["req_valid*", "rsp_valid*"]
+input_ns = [0.0, 0.76]
 
 [[timing.port]]
 name = ["rec_ready", "time_now*", "rb_req", "rb_we", "rb_addr*", "rb_wdata*", "bist_*", "core_rst_n", "link_hold", "link_id*", "scan_in*"]

@@ -25,10 +25,15 @@ set outside [at_mean_arrival core_clk]
 
 # messages
 # The top passes them on unregistered: 560 ps at the top's pins plus 100 ps of top wiring,
-# which covers link 0's route of about 300 um through the west strip and the spine.
-set messages [get_ports {req_valid* req_data* rsp_valid* rsp_data*}]
+# which covers link 0's route of about 300 um through the west strip and the spine. The
+# valid bits get 200 ps of top wiring. Link 3's cross link 2 with no room for a repeater,
+# and inside they reach the input register's clock gate, whose clock comes early.
+set messages [get_ports {req_data* rsp_data*}]
 set_input_delay {*}$outside -max 660 $messages
 set_input_delay {*}$outside -min 0 $messages
+set valid_bits [get_ports {req_valid* rsp_valid*}]
+set_input_delay {*}$outside -max 760 $valid_bits
+set_input_delay {*}$outside -min 0 $valid_bits
 
 # record stream
 # Every other input leaves a top register in the hub or the spine: clock to output and up to
