@@ -87,7 +87,7 @@ detailed_placement
 read_modes
 estimate_parasitics -placement
 repair_limits
-repair_timing -setup -setup_margin $setup_margin
+repair_setup $setup_margin
 repair_hold $hold_margin
 detailed_placement
 estimate_parasitics -placement

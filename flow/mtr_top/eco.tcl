@@ -8,12 +8,15 @@ read_spef $build/route.spef
 report_stage eco_before
 
 # nothing to mend: the routed layout passes on unchanged
+# Hold under the repair's margin counts as a miss too, since sign-off's extraction can read a
+# few picoseconds worse.
 set failing [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 foreach scene [sta::scenes] {
-    foreach side {max min} {
-        if {[sta::worst_slack_scene $scene $side] < 0} {
-            incr failing
-        }
+    if {[sta::time_sta_ui [sta::worst_slack_scene $scene max]] < 0} {
+        incr failing
+    }
+    if {[sta::time_sta_ui [sta::worst_slack_scene $scene min]] < $hold_margin} {
+        incr failing
     }
 }
 if {$failing == 0} {
@@ -50,7 +53,7 @@ foreach net [$chip getNets] {
 remove_fillers
 global_route -start_incremental
 repair_limits
-repair_timing -setup -setup_margin 0
+repair_setup 0
 repair_hold $hold_margin
 detailed_placement
 filler_placement [concat $decap_masters $filler_masters]

@@ -88,52 +88,59 @@ if {$failed} {
 }
 estimate_parasitics -global_routing
 
-# repair on the global routes
-global_route -start_incremental
-repair_limits
-repair_timing -setup -setup_margin $setup_margin
-
 # drivers of wires across a partition
 # No repeater fits over a partition, and sign-off reads the far end of such a wire slower
 # than the flow does (140 ps against 91 ps for link 3's valid bit over link 2, on the same
 # parasitics), so every buffer that drives one is set to the strongest size, and kept there.
+# The setup repair comes between two passes, so that it buffers around the strong drivers
+# and the wires it splits get one too.
 set crossing {}
-foreach net [$chip getNets] {
-    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
-        continue
-    }
-    set places {}
-    set driver NULL
-    foreach term [$net getITerms] {
-        lassign [$term getAvgXY] found x y
-        if {$found} {
-            lappend places [microns $x] [microns $y]
+proc strengthen_crossings {} {
+    global crossing crossing_buffer partition_count
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getName] in $crossing} {
+            continue
         }
-        if {[$term isOutputSignal]} {
-            set driver [$term getInst]
-        }
-    }
-    if {$driver eq "NULL" || ![regexp {^BUFx\w+_(ASAP7_75t_\w+)$} [[$driver getMaster] getName] -> flavour]} {
-        continue
-    }
-    for {set link 0} {$link < $partition_count} {incr link} {
-        lassign [span $link] left bottom right top
-        set below 0
-        set above 0
-        foreach {x y} $places {
-            if {$x > $left && $x < $right} {
-                incr below [expr {$y < $bottom}]
-                incr above [expr {$y > $top}]
+        set places {}
+        set driver NULL
+        foreach term [$net getITerms] {
+            lassign [$term getAvgXY] found x y
+            if {$found} {
+                lappend places [microns $x] [microns $y]
+            }
+            if {[$term isOutputSignal]} {
+                set driver [$term getInst]
             }
         }
-        if {$below && $above} {
-            replace_cell [$driver getName] ${crossing_buffer}_$flavour
-            set_dont_touch [get_cells [$driver getName]]
-            lappend crossing [$net getName]
-            break
+        if {$driver eq "NULL" || ![regexp {^(BUFx|HB)\w+_(ASAP7_75t_\w+)$} [[$driver getMaster] getName] -> - flavour]} {
+            continue
+        }
+        for {set link 0} {$link < $partition_count} {incr link} {
+            lassign [span $link] left bottom right top
+            set below 0
+            set above 0
+            foreach {x y} $places {
+                if {$x > $left && $x < $right} {
+                    incr below [expr {$y < $bottom}]
+                    incr above [expr {$y > $top}]
+                }
+            }
+            if {$below && $above} {
+                replace_cell [$driver getName] ${crossing_buffer}_$flavour
+                set_dont_touch [get_cells [$driver getName]]
+                lappend crossing [$net getName]
+                break
+            }
         }
     }
 }
+
+# repair on the global routes
+global_route -start_incremental
+strengthen_crossings
+repair_limits
+repair_setup $setup_margin
+strengthen_crossings
 repair_hold $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/groute_congestion.rpt

@@ -58,8 +58,26 @@ proc repair_limits {} {
     set_mode [lindex $scene_modes 0]
     set test_ports [get_ports {scan_en test_mode}]
     unset_case_analysis $test_ports
+    bar_delay_cells
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+    free_delay_cells
     set_case_analysis 0 $test_ports
+}
+
+# Delay cells are kept for hold repair. Chosen as repeaters they cost up to 55 ps a stage at
+# the slow corner, and a message wire to link 3 with three of them missed setup by 10 ps.
+proc bar_delay_cells {} {
+    set_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
+}
+
+proc free_delay_cells {} {
+    unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
+}
+
+proc repair_setup {margin} {
+    bar_delay_cells
+    repair_timing -setup -setup_margin $margin
+    free_delay_cells
 }
 
 # clock arrival at a pin, midway between early and late, rising edge
