@@ -64,6 +64,58 @@ name = ["scan_out*", "link_scan_out*"]
 modes = ["shift", "capture"]
 output_ns = [0.0, 2.0]
 
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.req_level", "u_bridge.ack_level", "u_bridge.core_ready", "u_mbist.busy", "u_mbist.done", "u_tap.hold_links", "u_tap.mbist_run"]
+reason = "register bridge handshake levels, core-ready and memory-test status into cfg_clk, and the TAP's link hold and memory-test start into core_clk, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_block.access_we", "u_reg_block.access_addr", "u_reg_block.access_wdata"]
+reason = "held on the cfg side while the request level is up, and taken on the core side only once the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.core_rdata"]
+reason = "held on the core side while the acknowledge level is up, and taken on the cfg side only once the synchronized acknowledge is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist.collected", "u_mbist.pass_all"]
+reason = "memory-test results stay fixed once done is set, and the TAP's result register takes them only while the synchronized done is high"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+modes = ["func", "mbist"]
+reason = "cfg reset through its two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.stage1"]
+modes = ["func", "mbist"]
+reason = "core reset through its two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+to = ["core_rst_stage_n"]
+modes = ["func", "mbist"]
+reason = "synthesis maps the synchronizer's test bypass with a consensus term, which leaves the raw reset a structural path to the next stage; with test_mode held at 0 that stage takes the synchronized reset alone"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "TAP reset: tms is held high while trst_n rises, so the controller stays in Test-Logic-Reset whichever tck edge sees the release; the release is bounded to one core period by the constraints"
+
+[[crossing]]
+scheme = "static"
+from = ["u_reg_block.*"]
+to = ["scan_out*"]
+reason = "a top chain that ends on a cfg_clk register: scan outputs are read by the tester in shift mode only, and are quiet at speed"
+
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
