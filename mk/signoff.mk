@@ -17,7 +17,7 @@ SIGNOFF_STEPS := \
 
 layouts:
 	$(MAKE) link-gds link-views link-equiv
-	$(MAKE) top-gds
+	$(MAKE) top-gds check-power-sources
 
 signoff: layouts
 	@failed=""; \

@@ -212,3 +212,18 @@ check-floorplan-selftest:
 	$(SELFTEST_LINK) --def tests/cases/floorplan_link.def > $(SELFTEST)/floorplan_link.txt
 	$(call expect_failure,$(SELFTEST_LINK),floorplan_link_facing_edge,u_bank2: pins face west)
 	@echo "floorplan check: 2 layouts pass, 5 broken ones fail on their fault"
+
+# The bump feed points that sign-off reads come from the grid step. The committed copy is
+# renewed by top-power-sources and must match the layout that sign-off judges.
+TOP_POWER_SOURCES := signoff/mtr_top.power.toml
+
+.PHONY: top-power-sources check-power-sources
+
+top-power-sources: $(TOP_BUILD)/grid.odb
+	{ echo "# bump feed points of the top's grid, written by flow/mtr_top/grid.tcl and copied by make top-power-sources"; \
+	  grep -v '^#' $(TOP_BUILD)/power_sources.toml; } > $(TOP_POWER_SOURCES)
+
+check-power-sources: $(TOP_BUILD)/grid.odb
+	@grep -v '^#' $(TOP_BUILD)/power_sources.toml | cmp -s - <(grep -v '^#' $(TOP_POWER_SOURCES)) \
+	  || { echo "$(TOP_POWER_SOURCES) differs from the grid's feed points: run make top-power-sources"; exit 1; }
+	@echo "bump feed points match the grid"

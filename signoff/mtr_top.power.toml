@@ -1,4 +1,4 @@
-# bump feed points of the top's grid, written by flow/mtr_top/grid.tcl into build/mtr_top/power_sources.toml and copied here
+# bump feed points of the top's grid, written by flow/mtr_top/grid.tcl and copied by make top-power-sources
 [power.sources]
-VDD = [["M9", 25.560, 25.160], ["M9", 25.560, 27.160], ["M9", 25.560, 29.160], ["M9", 25.560, 31.160], ["M9", 25.560, 33.160], ["M9", 25.560, 35.160], ["M9", 25.560, 119.160], ["M9", 25.560, 121.160], ["M9", 25.560, 123.160], ["M9", 25.560, 125.160], ["M9", 25.560, 127.160], ["M9", 25.560, 129.160], ["M9", 25.560, 131.160], ["M9", 25.560, 133.160], ["M9", 25.560, 135.160], ["M9", 25.560, 219.160], ["M9", 25.560, 221.160], ["M9", 25.560, 223.160], ["M9", 25.560, 225.160], ["M9", 25.560, 227.160], ["M9", 25.560, 229.160], ["M9", 25.560, 231.160], ["M9", 25.560, 233.160], ["M9", 25.560, 235.160], ["M9", 25.560, 319.160], ["M9", 25.560, 321.160], ["M9", 25.560, 323.160], ["M9", 25.560, 325.160], ["M9", 25.560, 327.160], ["M9", 25.560, 329.160], ["M9", 25.560, 331.160], ["M9", 25.560, 333.160], ["M9", 25.560, 335.160], ["M9", 75.560, 69.160], ["M9", 75.560, 71.160], ["M9", 75.560, 73.160], ["M9", 75.560, 75.160], ["M9", 75.560, 77.160], ["M9", 75.560, 79.160], ["M9", 75.560, 81.160], ["M9", 75.560, 83.160], ["M9", 75.560, 85.160], ["M9", 75.560, 169.160], ["M9", 75.560, 171.160], ["M9", 75.560, 173.160], ["M9", 75.560, 175.160], ["M9", 75.560, 177.160], ["M9", 75.560, 179.160], ["M9", 75.560, 181.160], ["M9", 75.560, 183.160], ["M9", 75.560, 185.160], ["M9", 75.560, 269.160], ["M9", 75.560, 271.160], ["M9", 75.560, 273.160], ["M9", 75.560, 275.160], ["M9", 75.560, 277.160], ["M9", 75.560, 279.160], ["M9", 75.560, 281.160], ["M9", 75.560, 283.160], ["M9", 75.560, 285.160], ["M9", 75.560, 369.160], ["M9", 75.560, 371.160], ["M9", 75.560, 373.160], ["M9", 75.560, 375.160], ["M9", 75.560, 377.160], ["M9", 75.560, 379.160], ["M9", 75.560, 381.160], ["M9", 75.560, 383.160], ["M9", 75.560, 385.160], ["M9", 125.560, 25.160], ["M9", 125.560, 27.160], ["M9", 125.560, 29.160], ["M9", 125.560, 31.160], ["M9", 125.560, 33.160], ["M9", 125.560, 35.160], ["M9", 125.560, 119.160], ["M9", 125.560, 121.160], ["M9", 125.560, 123.160], ["M9", 125.560, 125.160], ["M9", 125.560, 127.160], ["M9", 125.560, 129.160], ["M9", 125.560, 131.160], ["M9", 125.560, 133.160], ["M9", 125.560, 135.160], ["M9", 125.560, 219.160], ["M9", 125.560, 221.160], ["M9", 125.560, 223.160], ["M9", 125.560, 225.160], ["M9", 125.560, 227.160], ["M9", 125.560, 229.160], ["M9", 125.560, 231.160], ["M9", 125.560, 233.160], ["M9", 125.560, 235.160], ["M9", 125.560, 319.160], ["M9", 125.560, 321.160], ["M9", 125.560, 323.160], ["M9", 125.560, 325.160], ["M9", 125.560, 327.160], ["M9", 125.560, 329.160], ["M9", 125.560, 331.160], ["M9", 125.560, 333.160], ["M9", 125.560, 335.160], ["M9", 175.560, 69.160], ["M9", 175.560, 71.160], ["M9", 175.560, 73.160], ["M9", 175.560, 75.160], ["M9", 175.560, 77.160], ["M9", 175.560, 79.160], ["M9", 175.560, 81.160], ["M9", 175.560, 83.160], ["M9", 175.560, 85.160], ["M9", 175.560, 169.160], ["M9", 175.560, 171.160], ["M9", 175.560, 173.160], ["M9", 175.560, 175.160], ["M9", 175.560, 177.160], ["M9", 175.560, 179.160], ["M9", 175.560, 181.160], ["M9", 175.560, 183.160], ["M9", 175.560, 185.160], ["M9", 175.560, 269.160], ["M9", 175.560, 271.160], ["M9", 175.560, 273.160], ["M9", 175.560, 275.160], ["M9", 175.560, 277.160], ["M9", 175.560, 279.160], ["M9", 175.560, 281.160], ["M9", 175.560, 283.160], ["M9", 175.560, 285.160], ["M9", 175.560, 369.160], ["M9", 175.560, 371.160], ["M9", 175.560, 373.160], ["M9", 175.560, 375.160], ["M9", 175.560, 377.160], ["M9", 175.560, 379.160], ["M9", 175.560, 381.160], ["M9", 175.560, 383.160], ["M9", 175.560, 385.160], ["M9", 225.560, 25.160], ["M9", 225.560, 27.160], ["M9", 225.560, 29.160], ["M9", 225.560, 31.160], ["M9", 225.560, 33.160], ["M9", 225.560, 35.160], ["M9", 225.560, 119.160], ["M9", 225.560, 121.160], ["M9", 225.560, 123.160], ["M9", 225.560, 125.160], ["M9", 225.560, 127.160], ["M9", 225.560, 129.160], ["M9", 225.560, 131.160], ["M9", 225.560, 133.160], ["M9", 225.560, 135.160], ["M9", 225.560, 219.160], ["M9", 225.560, 221.160], ["M9", 225.560, 223.160], ["M9", 225.560, 225.160], ["M9", 225.560, 227.160], ["M9", 225.560, 229.160], ["M9", 225.560, 231.160], ["M9", 225.560, 233.160], ["M9", 225.560, 235.160], ["M9", 225.560, 319.160], ["M9", 225.560, 321.160], ["M9", 225.560, 323.160], ["M9", 225.560, 325.160], ["M9", 225.560, 327.160], ["M9", 225.560, 329.160], ["M9", 225.560, 331.160], ["M9", 225.560, 333.160], ["M9", 225.560, 335.160], ["M9", 275.560, 69.160], ["M9", 275.560, 71.160], ["M9", 275.560, 73.160], ["M9", 275.560, 75.160], ["M9", 275.560, 77.160], ["M9", 275.560, 79.160], ["M9", 275.560, 81.160], ["M9", 275.560, 83.160], ["M9", 275.560, 85.160], ["M9", 325.560, 25.160], ["M9", 325.560, 27.160], ["M9", 325.560, 29.160], ["M9", 325.560, 31.160], ["M9", 325.560, 33.160], ["M9", 325.560, 35.160], ["M9", 325.560, 119.160], ["M9", 325.560, 121.160], ["M9", 325.560, 123.160], ["M9", 325.560, 125.160], ["M9", 325.560, 127.160], ["M9", 325.560, 129.160], ["M9", 325.560, 131.160], ["M9", 325.560, 133.160], ["M9", 325.560, 135.160], ["M9", 375.560, 69.160], ["M9", 375.560, 71.160], ["M9", 375.560, 73.160], ["M9", 375.560, 75.160], ["M9", 375.560, 77.160], ["M9", 375.560, 79.160], ["M9", 375.560, 81.160], ["M9", 375.560, 83.160], ["M9", 375.560, 85.160], ["M9", 425.560, 25.160], ["M9", 425.560, 27.160], ["M9", 425.560, 29.160], ["M9", 425.560, 31.160], ["M9", 425.560, 33.160], ["M9", 425.560, 35.160], ["M9", 425.560, 119.160], ["M9", 425.560, 121.160], ["M9", 425.560, 123.160], ["M9", 425.560, 125.160], ["M9", 425.560, 127.160], ["M9", 425.560, 129.160], ["M9", 425.560, 131.160], ["M9", 425.560, 133.160], ["M9", 425.560, 135.160], ["M9", 475.560, 69.160], ["M9", 475.560, 71.160], ["M9", 475.560, 73.160], ["M9", 475.560, 75.160], ["M9", 475.560, 77.160], ["M9", 475.560, 79.160], ["M9", 475.560, 81.160], ["M9", 475.560, 83.160], ["M9", 475.560, 85.160], ["M9", 525.560, 25.160], ["M9", 525.560, 27.160], ["M9", 525.560, 29.160], ["M9", 525.560, 31.160], ["M9", 525.560, 33.160], ["M9", 525.560, 35.160], ["M9", 525.560, 119.160], ["M9", 525.560, 121.160], ["M9", 525.560, 123.160], ["M9", 525.560, 125.160], ["M9", 525.560, 127.160], ["M9", 525.560, 129.160], ["M9", 525.560, 131.160], ["M9", 525.560, 133.160], ["M9", 525.560, 135.160]]
-VSS = [["M9", 28.760, 69.160], ["M9", 28.760, 71.160], ["M9", 28.760, 73.160], ["M9", 28.760, 75.160], ["M9", 28.760, 77.160], ["M9", 28.760, 79.160], ["M9", 28.760, 81.160], ["M9", 28.760, 83.160], ["M9", 28.760, 85.160], ["M9", 28.760, 169.160], ["M9", 28.760, 171.160], ["M9", 28.760, 173.160], ["M9", 28.760, 175.160], ["M9", 28.760, 177.160], ["M9", 28.760, 179.160], ["M9", 28.760, 181.160], ["M9", 28.760, 183.160], ["M9", 28.760, 185.160], ["M9", 28.760, 269.160], ["M9", 28.760, 271.160], ["M9", 28.760, 273.160], ["M9", 28.760, 275.160], ["M9", 28.760, 277.160], ["M9", 28.760, 279.160], ["M9", 28.760, 281.160], ["M9", 28.760, 283.160], ["M9", 28.760, 285.160], ["M9", 28.760, 369.160], ["M9", 28.760, 371.160], ["M9", 28.760, 373.160], ["M9", 28.760, 375.160], ["M9", 28.760, 377.160], ["M9", 28.760, 379.160], ["M9", 28.760, 381.160], ["M9", 28.760, 383.160], ["M9", 28.760, 385.160], ["M9", 78.760, 119.160], ["M9", 78.760, 121.160], ["M9", 78.760, 123.160], ["M9", 78.760, 125.160], ["M9", 78.760, 127.160], ["M9", 78.760, 129.160], ["M9", 78.760, 131.160], ["M9", 78.760, 133.160], ["M9", 78.760, 135.160], ["M9", 78.760, 219.160], ["M9", 78.760, 221.160], ["M9", 78.760, 223.160], ["M9", 78.760, 225.160], ["M9", 78.760, 227.160], ["M9", 78.760, 229.160], ["M9", 78.760, 231.160], ["M9", 78.760, 233.160], ["M9", 78.760, 235.160], ["M9", 78.760, 319.160], ["M9", 78.760, 321.160], ["M9", 78.760, 323.160], ["M9", 78.760, 325.160], ["M9", 78.760, 327.160], ["M9", 78.760, 329.160], ["M9", 78.760, 331.160], ["M9", 78.760, 333.160], ["M9", 78.760, 335.160], ["M9", 78.760, 419.160], ["M9", 78.760, 421.160], ["M9", 78.760, 423.160], ["M9", 78.760, 425.160], ["M9", 78.760, 427.160], ["M9", 78.760, 429.160], ["M9", 128.760, 69.160], ["M9", 128.760, 71.160], ["M9", 128.760, 73.160], ["M9", 128.760, 75.160], ["M9", 128.760, 77.160], ["M9", 128.760, 79.160], ["M9", 128.760, 81.160], ["M9", 128.760, 83.160], ["M9", 128.760, 85.160], ["M9", 128.760, 169.160], ["M9", 128.760, 171.160], ["M9", 128.760, 173.160], ["M9", 128.760, 175.160], ["M9", 128.760, 177.160], ["M9", 128.760, 179.160], ["M9", 128.760, 181.160], ["M9", 128.760, 183.160], ["M9", 128.760, 185.160], ["M9", 128.760, 269.160], ["M9", 128.760, 271.160], ["M9", 128.760, 273.160], ["M9", 128.760, 275.160], ["M9", 128.760, 277.160], ["M9", 128.760, 279.160], ["M9", 128.760, 281.160], ["M9", 128.760, 283.160], ["M9", 128.760, 285.160], ["M9", 128.760, 369.160], ["M9", 128.760, 371.160], ["M9", 128.760, 373.160], ["M9", 128.760, 375.160], ["M9", 128.760, 377.160], ["M9", 128.760, 379.160], ["M9", 128.760, 381.160], ["M9", 128.760, 383.160], ["M9", 128.760, 385.160], ["M9", 178.760, 119.160], ["M9", 178.760, 121.160], ["M9", 178.760, 123.160], ["M9", 178.760, 125.160], ["M9", 178.760, 127.160], ["M9", 178.760, 129.160], ["M9", 178.760, 131.160], ["M9", 178.760, 133.160], ["M9", 178.760, 135.160], ["M9", 178.760, 219.160], ["M9", 178.760, 221.160], ["M9", 178.760, 223.160], ["M9", 178.760, 225.160], ["M9", 178.760, 227.160], ["M9", 178.760, 229.160], ["M9", 178.760, 231.160], ["M9", 178.760, 233.160], ["M9", 178.760, 235.160], ["M9", 178.760, 319.160], ["M9", 178.760, 321.160], ["M9", 178.760, 323.160], ["M9", 178.760, 325.160], ["M9", 178.760, 327.160], ["M9", 178.760, 329.160], ["M9", 178.760, 331.160], ["M9", 178.760, 333.160], ["M9", 178.760, 335.160], ["M9", 178.760, 419.160], ["M9", 178.760, 421.160], ["M9", 178.760, 423.160], ["M9", 178.760, 425.160], ["M9", 178.760, 427.160], ["M9", 178.760, 429.160], ["M9", 228.760, 69.160], ["M9", 228.760, 71.160], ["M9", 228.760, 73.160], ["M9", 228.760, 75.160], ["M9", 228.760, 77.160], ["M9", 228.760, 79.160], ["M9", 228.760, 81.160], ["M9", 228.760, 83.160], ["M9", 228.760, 85.160], ["M9", 228.760, 169.160], ["M9", 228.760, 171.160], ["M9", 228.760, 173.160], ["M9", 228.760, 175.160], ["M9", 228.760, 177.160], ["M9", 228.760, 179.160], ["M9", 228.760, 181.160], ["M9", 228.760, 183.160], ["M9", 228.760, 185.160], ["M9", 228.760, 269.160], ["M9", 228.760, 271.160], ["M9", 228.760, 273.160], ["M9", 228.760, 275.160], ["M9", 228.760, 277.160], ["M9", 228.760, 279.160], ["M9", 228.760, 281.160], ["M9", 228.760, 283.160], ["M9", 228.760, 285.160], ["M9", 228.760, 369.160], ["M9", 228.760, 371.160], ["M9", 228.760, 373.160], ["M9", 228.760, 375.160], ["M9", 228.760, 377.160], ["M9", 228.760, 379.160], ["M9", 228.760, 381.160], ["M9", 228.760, 383.160], ["M9", 228.760, 385.160], ["M9", 278.760, 119.160], ["M9", 278.760, 121.160], ["M9", 278.760, 123.160], ["M9", 278.760, 125.160], ["M9", 278.760, 127.160], ["M9", 278.760, 129.160], ["M9", 278.760, 131.160], ["M9", 278.760, 133.160], ["M9", 278.760, 135.160], ["M9", 328.760, 69.160], ["M9", 328.760, 71.160], ["M9", 328.760, 73.160], ["M9", 328.760, 75.160], ["M9", 328.760, 77.160], ["M9", 328.760, 79.160], ["M9", 328.760, 81.160], ["M9", 328.760, 83.160], ["M9", 328.760, 85.160], ["M9", 328.760, 169.160], ["M9", 328.760, 171.160], ["M9", 328.760, 173.160], ["M9", 328.760, 175.160], ["M9", 328.760, 177.160], ["M9", 328.760, 179.160], ["M9", 378.760, 119.160], ["M9", 378.760, 121.160], ["M9", 378.760, 123.160], ["M9", 378.760, 125.160], ["M9", 378.760, 127.160], ["M9", 378.760, 129.160], ["M9", 378.760, 131.160], ["M9", 378.760, 133.160], ["M9", 378.760, 135.160], ["M9", 428.760, 69.160], ["M9", 428.760, 71.160], ["M9", 428.760, 73.160], ["M9", 428.760, 75.160], ["M9", 428.760, 77.160], ["M9", 428.760, 79.160], ["M9", 428.760, 81.160], ["M9", 428.760, 83.160], ["M9", 428.760, 85.160], ["M9", 428.760, 169.160], ["M9", 428.760, 171.160], ["M9", 428.760, 173.160], ["M9", 428.760, 175.160], ["M9", 428.760, 177.160], ["M9", 428.760, 179.160], ["M9", 478.760, 119.160], ["M9", 478.760, 121.160], ["M9", 478.760, 123.160], ["M9", 478.760, 125.160], ["M9", 478.760, 127.160], ["M9", 478.760, 129.160], ["M9", 478.760, 131.160], ["M9", 478.760, 133.160], ["M9", 478.760, 135.160], ["M9", 528.760, 69.160], ["M9", 528.760, 71.160], ["M9", 528.760, 73.160], ["M9", 528.760, 75.160], ["M9", 528.760, 77.160], ["M9", 528.760, 79.160], ["M9", 528.760, 81.160], ["M9", 528.760, 83.160], ["M9", 528.760, 85.160], ["M9", 528.760, 169.160], ["M9", 528.760, 171.160], ["M9", 528.760, 173.160], ["M9", 528.760, 175.160], ["M9", 528.760, 177.160], ["M9", 528.760, 179.160]]
+VDD = [["M9", 22.640, 19.160], ["M9", 22.640, 21.160], ["M9", 22.640, 23.160], ["M9", 22.640, 25.160], ["M9", 22.640, 27.160], ["M9", 22.640, 29.160], ["M9", 22.640, 31.160], ["M9", 22.640, 33.160], ["M9", 22.640, 35.160], ["M9", 22.640, 119.160], ["M9", 22.640, 121.160], ["M9", 22.640, 123.160], ["M9", 22.640, 125.160], ["M9", 22.640, 127.160], ["M9", 22.640, 129.160], ["M9", 22.640, 131.160], ["M9", 22.640, 133.160], ["M9", 22.640, 135.160], ["M9", 22.640, 219.160], ["M9", 22.640, 221.160], ["M9", 22.640, 223.160], ["M9", 22.640, 225.160], ["M9", 22.640, 227.160], ["M9", 22.640, 229.160], ["M9", 22.640, 231.160], ["M9", 22.640, 233.160], ["M9", 22.640, 235.160], ["M9", 22.640, 319.160], ["M9", 22.640, 321.160], ["M9", 22.640, 323.160], ["M9", 22.640, 325.160], ["M9", 22.640, 327.160], ["M9", 22.640, 329.160], ["M9", 22.640, 331.160], ["M9", 22.640, 333.160], ["M9", 22.640, 335.160], ["M9", 22.640, 419.160], ["M9", 22.640, 421.160], ["M9", 22.640, 423.160], ["M9", 22.640, 425.160], ["M9", 22.640, 427.160], ["M9", 22.640, 429.160], ["M9", 22.640, 431.160], ["M9", 22.640, 433.160], ["M9", 22.640, 435.160], ["M9", 72.640, 69.160], ["M9", 72.640, 71.160], ["M9", 72.640, 73.160], ["M9", 72.640, 75.160], ["M9", 72.640, 77.160], ["M9", 72.640, 79.160], ["M9", 72.640, 81.160], ["M9", 72.640, 83.160], ["M9", 72.640, 85.160], ["M9", 72.640, 169.160], ["M9", 72.640, 171.160], ["M9", 72.640, 173.160], ["M9", 72.640, 175.160], ["M9", 72.640, 177.160], ["M9", 72.640, 179.160], ["M9", 72.640, 181.160], ["M9", 72.640, 183.160], ["M9", 72.640, 185.160], ["M9", 72.640, 269.160], ["M9", 72.640, 271.160], ["M9", 72.640, 273.160], ["M9", 72.640, 275.160], ["M9", 72.640, 277.160], ["M9", 72.640, 279.160], ["M9", 72.640, 281.160], ["M9", 72.640, 283.160], ["M9", 72.640, 285.160], ["M9", 72.640, 369.160], ["M9", 72.640, 371.160], ["M9", 72.640, 373.160], ["M9", 72.640, 375.160], ["M9", 72.640, 377.160], ["M9", 72.640, 379.160], ["M9", 72.640, 381.160], ["M9", 72.640, 383.160], ["M9", 72.640, 385.160], ["M9", 122.640, 19.160], ["M9", 122.640, 21.160], ["M9", 122.640, 23.160], ["M9", 122.640, 25.160], ["M9", 122.640, 27.160], ["M9", 122.640, 29.160], ["M9", 122.640, 31.160], ["M9", 122.640, 33.160], ["M9", 122.640, 35.160], ["M9", 122.640, 119.160], ["M9", 122.640, 121.160], ["M9", 122.640, 123.160], ["M9", 122.640, 125.160], ["M9", 122.640, 127.160], ["M9", 122.640, 129.160], ["M9", 122.640, 131.160], ["M9", 122.640, 133.160], ["M9", 122.640, 135.160], ["M9", 122.640, 219.160], ["M9", 122.640, 221.160], ["M9", 122.640, 223.160], ["M9", 122.640, 225.160], ["M9", 122.640, 227.160], ["M9", 122.640, 229.160], ["M9", 122.640, 231.160], ["M9", 122.640, 233.160], ["M9", 122.640, 235.160], ["M9", 122.640, 319.160], ["M9", 122.640, 321.160], ["M9", 122.640, 323.160], ["M9", 122.640, 325.160], ["M9", 122.640, 327.160], ["M9", 122.640, 329.160], ["M9", 122.640, 331.160], ["M9", 122.640, 333.160], ["M9", 122.640, 335.160], ["M9", 122.640, 419.160], ["M9", 122.640, 421.160], ["M9", 122.640, 423.160], ["M9", 122.640, 425.160], ["M9", 122.640, 427.160], ["M9", 122.640, 429.160], ["M9", 122.640, 431.160], ["M9", 122.640, 433.160], ["M9", 122.640, 435.160], ["M9", 172.640, 69.160], ["M9", 172.640, 71.160], ["M9", 172.640, 73.160], ["M9", 172.640, 75.160], ["M9", 172.640, 77.160], ["M9", 172.640, 79.160], ["M9", 172.640, 81.160], ["M9", 172.640, 83.160], ["M9", 172.640, 85.160], ["M9", 172.640, 169.160], ["M9", 172.640, 171.160], ["M9", 172.640, 173.160], ["M9", 172.640, 175.160], ["M9", 172.640, 177.160], ["M9", 172.640, 179.160], ["M9", 172.640, 181.160], ["M9", 172.640, 183.160], ["M9", 172.640, 185.160], ["M9", 172.640, 269.160], ["M9", 172.640, 271.160], ["M9", 172.640, 273.160], ["M9", 172.640, 275.160], ["M9", 172.640, 277.160], ["M9", 172.640, 279.160], ["M9", 172.640, 281.160], ["M9", 172.640, 283.160], ["M9", 172.640, 285.160], ["M9", 172.640, 369.160], ["M9", 172.640, 371.160], ["M9", 172.640, 373.160], ["M9", 172.640, 375.160], ["M9", 172.640, 377.160], ["M9", 172.640, 379.160], ["M9", 172.640, 381.160], ["M9", 172.640, 383.160], ["M9", 172.640, 385.160], ["M9", 222.640, 19.160], ["M9", 222.640, 21.160], ["M9", 222.640, 23.160], ["M9", 222.640, 25.160], ["M9", 222.640, 27.160], ["M9", 222.640, 29.160], ["M9", 222.640, 31.160], ["M9", 222.640, 33.160], ["M9", 222.640, 35.160], ["M9", 222.640, 119.160], ["M9", 222.640, 121.160], ["M9", 222.640, 123.160], ["M9", 222.640, 125.160], ["M9", 222.640, 127.160], ["M9", 222.640, 129.160], ["M9", 222.640, 131.160], ["M9", 222.640, 133.160], ["M9", 222.640, 135.160], ["M9", 222.640, 219.160], ["M9", 222.640, 221.160], ["M9", 222.640, 223.160], ["M9", 222.640, 225.160], ["M9", 222.640, 227.160], ["M9", 222.640, 229.160], ["M9", 222.640, 231.160], ["M9", 222.640, 233.160], ["M9", 222.640, 235.160], ["M9", 222.640, 319.160], ["M9", 222.640, 321.160], ["M9", 222.640, 323.160], ["M9", 222.640, 325.160], ["M9", 222.640, 327.160], ["M9", 222.640, 329.160], ["M9", 222.640, 331.160], ["M9", 222.640, 333.160], ["M9", 222.640, 335.160], ["M9", 222.640, 419.160], ["M9", 222.640, 421.160], ["M9", 222.640, 423.160], ["M9", 222.640, 425.160], ["M9", 222.640, 427.160], ["M9", 222.640, 429.160], ["M9", 222.640, 431.160], ["M9", 222.640, 433.160], ["M9", 222.640, 435.160], ["M9", 272.640, 69.160], ["M9", 272.640, 71.160], ["M9", 272.640, 73.160], ["M9", 272.640, 75.160], ["M9", 272.640, 77.160], ["M9", 272.640, 79.160], ["M9", 272.640, 81.160], ["M9", 272.640, 83.160], ["M9", 272.640, 85.160], ["M9", 272.640, 169.160], ["M9", 272.640, 171.160], ["M9", 272.640, 173.160], ["M9", 272.640, 175.160], ["M9", 272.640, 177.160], ["M9", 272.640, 179.160], ["M9", 272.640, 181.160], ["M9", 272.640, 183.160], ["M9", 272.640, 185.160], ["M9", 322.640, 19.160], ["M9", 322.640, 21.160], ["M9", 322.640, 23.160], ["M9", 322.640, 25.160], ["M9", 322.640, 27.160], ["M9", 322.640, 29.160], ["M9", 322.640, 31.160], ["M9", 322.640, 33.160], ["M9", 322.640, 35.160], ["M9", 322.640, 119.160], ["M9", 322.640, 121.160], ["M9", 322.640, 123.160], ["M9", 322.640, 125.160], ["M9", 322.640, 127.160], ["M9", 322.640, 129.160], ["M9", 322.640, 131.160], ["M9", 322.640, 133.160], ["M9", 322.640, 135.160], ["M9", 372.640, 69.160], ["M9", 372.640, 71.160], ["M9", 372.640, 73.160], ["M9", 372.640, 75.160], ["M9", 372.640, 77.160], ["M9", 372.640, 79.160], ["M9", 372.640, 81.160], ["M9", 372.640, 83.160], ["M9", 372.640, 85.160], ["M9", 372.640, 169.160], ["M9", 372.640, 171.160], ["M9", 372.640, 173.160], ["M9", 372.640, 175.160], ["M9", 372.640, 177.160], ["M9", 372.640, 179.160], ["M9", 372.640, 181.160], ["M9", 372.640, 183.160], ["M9", 372.640, 185.160], ["M9", 422.640, 19.160], ["M9", 422.640, 21.160], ["M9", 422.640, 23.160], ["M9", 422.640, 25.160], ["M9", 422.640, 27.160], ["M9", 422.640, 29.160], ["M9", 422.640, 31.160], ["M9", 422.640, 33.160], ["M9", 422.640, 35.160], ["M9", 422.640, 119.160], ["M9", 422.640, 121.160], ["M9", 422.640, 123.160], ["M9", 422.640, 125.160], ["M9", 422.640, 127.160], ["M9", 422.640, 129.160], ["M9", 422.640, 131.160], ["M9", 422.640, 133.160], ["M9", 422.640, 135.160], ["M9", 472.640, 69.160], ["M9", 472.640, 71.160], ["M9", 472.640, 73.160], ["M9", 472.640, 75.160], ["M9", 472.640, 77.160], ["M9", 472.640, 79.160], ["M9", 472.640, 81.160], ["M9", 472.640, 83.160], ["M9", 472.640, 85.160], ["M9", 472.640, 169.160], ["M9", 472.640, 171.160], ["M9", 472.640, 173.160], ["M9", 472.640, 175.160], ["M9", 472.640, 177.160], ["M9", 472.640, 179.160], ["M9", 472.640, 181.160], ["M9", 472.640, 183.160], ["M9", 472.640, 185.160], ["M9", 522.640, 19.160], ["M9", 522.640, 21.160], ["M9", 522.640, 23.160], ["M9", 522.640, 25.160], ["M9", 522.640, 27.160], ["M9", 522.640, 29.160], ["M9", 522.640, 31.160], ["M9", 522.640, 33.160], ["M9", 522.640, 35.160], ["M9", 522.640, 119.160], ["M9", 522.640, 121.160], ["M9", 522.640, 123.160], ["M9", 522.640, 125.160], ["M9", 522.640, 127.160], ["M9", 522.640, 129.160], ["M9", 522.640, 131.160], ["M9", 522.640, 133.160], ["M9", 522.640, 135.160]]
+VSS = [["M9", 31.680, 69.160], ["M9", 31.680, 71.160], ["M9", 31.680, 73.160], ["M9", 31.680, 75.160], ["M9", 31.680, 77.160], ["M9", 31.680, 79.160], ["M9", 31.680, 81.160], ["M9", 31.680, 83.160], ["M9", 31.680, 85.160], ["M9", 31.680, 169.160], ["M9", 31.680, 171.160], ["M9", 31.680, 173.160], ["M9", 31.680, 175.160], ["M9", 31.680, 177.160], ["M9", 31.680, 179.160], ["M9", 31.680, 181.160], ["M9", 31.680, 183.160], ["M9", 31.680, 185.160], ["M9", 31.680, 269.160], ["M9", 31.680, 271.160], ["M9", 31.680, 273.160], ["M9", 31.680, 275.160], ["M9", 31.680, 277.160], ["M9", 31.680, 279.160], ["M9", 31.680, 281.160], ["M9", 31.680, 283.160], ["M9", 31.680, 285.160], ["M9", 31.680, 369.160], ["M9", 31.680, 371.160], ["M9", 31.680, 373.160], ["M9", 31.680, 375.160], ["M9", 31.680, 377.160], ["M9", 31.680, 379.160], ["M9", 31.680, 381.160], ["M9", 31.680, 383.160], ["M9", 31.680, 385.160], ["M9", 81.680, 19.160], ["M9", 81.680, 21.160], ["M9", 81.680, 23.160], ["M9", 81.680, 25.160], ["M9", 81.680, 27.160], ["M9", 81.680, 29.160], ["M9", 81.680, 31.160], ["M9", 81.680, 33.160], ["M9", 81.680, 35.160], ["M9", 81.680, 119.160], ["M9", 81.680, 121.160], ["M9", 81.680, 123.160], ["M9", 81.680, 125.160], ["M9", 81.680, 127.160], ["M9", 81.680, 129.160], ["M9", 81.680, 131.160], ["M9", 81.680, 133.160], ["M9", 81.680, 135.160], ["M9", 81.680, 219.160], ["M9", 81.680, 221.160], ["M9", 81.680, 223.160], ["M9", 81.680, 225.160], ["M9", 81.680, 227.160], ["M9", 81.680, 229.160], ["M9", 81.680, 231.160], ["M9", 81.680, 233.160], ["M9", 81.680, 235.160], ["M9", 81.680, 319.160], ["M9", 81.680, 321.160], ["M9", 81.680, 323.160], ["M9", 81.680, 325.160], ["M9", 81.680, 327.160], ["M9", 81.680, 329.160], ["M9", 81.680, 331.160], ["M9", 81.680, 333.160], ["M9", 81.680, 335.160], ["M9", 81.680, 419.160], ["M9", 81.680, 421.160], ["M9", 81.680, 423.160], ["M9", 81.680, 425.160], ["M9", 81.680, 427.160], ["M9", 81.680, 429.160], ["M9", 81.680, 431.160], ["M9", 81.680, 433.160], ["M9", 81.680, 435.160], ["M9", 131.680, 69.160], ["M9", 131.680, 71.160], ["M9", 131.680, 73.160], ["M9", 131.680, 75.160], ["M9", 131.680, 77.160], ["M9", 131.680, 79.160], ["M9", 131.680, 81.160], ["M9", 131.680, 83.160], ["M9", 131.680, 85.160], ["M9", 131.680, 169.160], ["M9", 131.680, 171.160], ["M9", 131.680, 173.160], ["M9", 131.680, 175.160], ["M9", 131.680, 177.160], ["M9", 131.680, 179.160], ["M9", 131.680, 181.160], ["M9", 131.680, 183.160], ["M9", 131.680, 185.160], ["M9", 131.680, 269.160], ["M9", 131.680, 271.160], ["M9", 131.680, 273.160], ["M9", 131.680, 275.160], ["M9", 131.680, 277.160], ["M9", 131.680, 279.160], ["M9", 131.680, 281.160], ["M9", 131.680, 283.160], ["M9", 131.680, 285.160], ["M9", 131.680, 369.160], ["M9", 131.680, 371.160], ["M9", 131.680, 373.160], ["M9", 131.680, 375.160], ["M9", 131.680, 377.160], ["M9", 131.680, 379.160], ["M9", 131.680, 381.160], ["M9", 131.680, 383.160], ["M9", 131.680, 385.160], ["M9", 181.680, 19.160], ["M9", 181.680, 21.160], ["M9", 181.680, 23.160], ["M9", 181.680, 25.160], ["M9", 181.680, 27.160], ["M9", 181.680, 29.160], ["M9", 181.680, 31.160], ["M9", 181.680, 33.160], ["M9", 181.680, 35.160], ["M9", 181.680, 119.160], ["M9", 181.680, 121.160], ["M9", 181.680, 123.160], ["M9", 181.680, 125.160], ["M9", 181.680, 127.160], ["M9", 181.680, 129.160], ["M9", 181.680, 131.160], ["M9", 181.680, 133.160], ["M9", 181.680, 135.160], ["M9", 181.680, 219.160], ["M9", 181.680, 221.160], ["M9", 181.680, 223.160], ["M9", 181.680, 225.160], ["M9", 181.680, 227.160], ["M9", 181.680, 229.160], ["M9", 181.680, 231.160], ["M9", 181.680, 233.160], ["M9", 181.680, 235.160], ["M9", 181.680, 319.160], ["M9", 181.680, 321.160], ["M9", 181.680, 323.160], ["M9", 181.680, 325.160], ["M9", 181.680, 327.160], ["M9", 181.680, 329.160], ["M9", 181.680, 331.160], ["M9", 181.680, 333.160], ["M9", 181.680, 335.160], ["M9", 181.680, 419.160], ["M9", 181.680, 421.160], ["M9", 181.680, 423.160], ["M9", 181.680, 425.160], ["M9", 181.680, 427.160], ["M9", 181.680, 429.160], ["M9", 181.680, 431.160], ["M9", 181.680, 433.160], ["M9", 181.680, 435.160], ["M9", 231.680, 69.160], ["M9", 231.680, 71.160], ["M9", 231.680, 73.160], ["M9", 231.680, 75.160], ["M9", 231.680, 77.160], ["M9", 231.680, 79.160], ["M9", 231.680, 81.160], ["M9", 231.680, 83.160], ["M9", 231.680, 85.160], ["M9", 231.680, 169.160], ["M9", 231.680, 171.160], ["M9", 231.680, 173.160], ["M9", 231.680, 175.160], ["M9", 231.680, 177.160], ["M9", 231.680, 179.160], ["M9", 231.680, 181.160], ["M9", 231.680, 183.160], ["M9", 231.680, 185.160], ["M9", 231.680, 269.160], ["M9", 231.680, 271.160], ["M9", 231.680, 273.160], ["M9", 231.680, 275.160], ["M9", 231.680, 277.160], ["M9", 231.680, 279.160], ["M9", 231.680, 281.160], ["M9", 231.680, 283.160], ["M9", 231.680, 285.160], ["M9", 231.680, 369.160], ["M9", 231.680, 371.160], ["M9", 231.680, 373.160], ["M9", 231.680, 375.160], ["M9", 231.680, 377.160], ["M9", 231.680, 379.160], ["M9", 231.680, 381.160], ["M9", 231.680, 383.160], ["M9", 231.680, 385.160], ["M9", 281.680, 19.160], ["M9", 281.680, 21.160], ["M9", 281.680, 23.160], ["M9", 281.680, 25.160], ["M9", 281.680, 27.160], ["M9", 281.680, 29.160], ["M9", 281.680, 31.160], ["M9", 281.680, 33.160], ["M9", 281.680, 35.160], ["M9", 281.680, 119.160], ["M9", 281.680, 121.160], ["M9", 281.680, 123.160], ["M9", 281.680, 125.160], ["M9", 281.680, 127.160], ["M9", 281.680, 129.160], ["M9", 281.680, 131.160], ["M9", 281.680, 133.160], ["M9", 281.680, 135.160], ["M9", 331.680, 69.160], ["M9", 331.680, 71.160], ["M9", 331.680, 73.160], ["M9", 331.680, 75.160], ["M9", 331.680, 77.160], ["M9", 331.680, 79.160], ["M9", 331.680, 81.160], ["M9", 331.680, 83.160], ["M9", 331.680, 85.160], ["M9", 331.680, 169.160], ["M9", 331.680, 171.160], ["M9", 331.680, 173.160], ["M9", 331.680, 175.160], ["M9", 331.680, 177.160], ["M9", 331.680, 179.160], ["M9", 331.680, 181.160], ["M9", 331.680, 183.160], ["M9", 331.680, 185.160], ["M9", 381.680, 19.160], ["M9", 381.680, 21.160], ["M9", 381.680, 23.160], ["M9", 381.680, 25.160], ["M9", 381.680, 27.160], ["M9", 381.680, 29.160], ["M9", 381.680, 31.160], ["M9", 381.680, 33.160], ["M9", 381.680, 35.160], ["M9", 381.680, 119.160], ["M9", 381.680, 121.160], ["M9", 381.680, 123.160], ["M9", 381.680, 125.160], ["M9", 381.680, 127.160], ["M9", 381.680, 129.160], ["M9", 381.680, 131.160], ["M9", 381.680, 133.160], ["M9", 381.680, 135.160], ["M9", 431.680, 69.160], ["M9", 431.680, 71.160], ["M9", 431.680, 73.160], ["M9", 431.680, 75.160], ["M9", 431.680, 77.160], ["M9", 431.680, 79.160], ["M9", 431.680, 81.160], ["M9", 431.680, 83.160], ["M9", 431.680, 85.160], ["M9", 431.680, 169.160], ["M9", 431.680, 171.160], ["M9", 431.680, 173.160], ["M9", 431.680, 175.160], ["M9", 431.680, 177.160], ["M9", 431.680, 179.160], ["M9", 431.680, 181.160], ["M9", 431.680, 183.160], ["M9", 431.680, 185.160], ["M9", 481.680, 19.160], ["M9", 481.680, 21.160], ["M9", 481.680, 23.160], ["M9", 481.680, 25.160], ["M9", 481.680, 27.160], ["M9", 481.680, 29.160], ["M9", 481.680, 31.160], ["M9", 481.680, 33.160], ["M9", 481.680, 35.160], ["M9", 481.680, 119.160], ["M9", 481.680, 121.160], ["M9", 481.680, 123.160], ["M9", 481.680, 125.160], ["M9", 481.680, 127.160], ["M9", 481.680, 129.160], ["M9", 481.680, 131.160], ["M9", 481.680, 133.160], ["M9", 481.680, 135.160], ["M9", 531.680, 69.160], ["M9", 531.680, 71.160], ["M9", 531.680, 73.160], ["M9", 531.680, 75.160], ["M9", 531.680, 77.160], ["M9", 531.680, 79.160], ["M9", 531.680, 81.160], ["M9", 531.680, 83.160], ["M9", 531.680, 85.160], ["M9", 531.680, 169.160], ["M9", 531.680, 171.160], ["M9", 531.680, 173.160], ["M9", 531.680, 175.160], ["M9", 531.680, 177.160], ["M9", 531.680, 179.160], ["M9", 531.680, 181.160], ["M9", 531.680, 183.160], ["M9", 531.680, 185.160]]
