@@ -15,6 +15,9 @@ module fakeregfile_64x64 (
   logic        fault_on;
   logic [5:0]  fault_addr;
   logic [63:0] fault_keep;
+  logic        stuck_on;
+  logic [5:0]  stuck_addr;
+  logic [63:0] stuck_set;
   string       pattern;
   string       here;
   int          addr;
@@ -73,14 +76,37 @@ module fakeregfile_64x64 (
     end
   end
 
+  // planted stuck-at-1 cell, named in the same way
+  initial begin
+    stuck_on   = 1'b0;
+    stuck_addr = '0;
+    stuck_set  = '0;
+    if ($value$plusargs("sram_stuck1_path=%s", pattern)) begin
+      stuck_on = path_matches($sformatf("%m"), pattern);
+    end
+    if (stuck_on) begin
+      if (!$value$plusargs("sram_stuck1_addr=%d", addr) || !$value$plusargs("sram_stuck1_bit=%d", bit_index)) begin
+        $fatal(1, "%m: +sram_stuck1_path needs +sram_stuck1_addr and +sram_stuck1_bit");
+      end
+      if (addr < 0 || addr > 63 || bit_index < 0 || bit_index > 63) begin
+        $fatal(1, "%m: stuck-at-1 cell %0d/%0d is outside the array", addr, bit_index);
+      end
+      stuck_addr           = addr[5:0];
+      stuck_set[bit_index] = 1'b1;
+      $display("%m: bit %0d of word %0d stuck at 1", bit_index, addr);
+    end
+  end
+
   // write port
   logic [63:0] write_keep;
+  logic [63:0] write_set;
 
   assign write_keep = (fault_on && waddr_in == fault_addr) ? fault_keep : '1;
+  assign write_set  = (stuck_on && waddr_in == stuck_addr) ? stuck_set : '0;
 
   always_ff @(posedge wclk) begin
     if (wen_in) begin
-      mem[waddr_in] <= ((mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in)) & write_keep;
+      mem[waddr_in] <= (((mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in)) & write_keep) | write_set;
     end
   end
 
