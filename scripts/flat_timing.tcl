@@ -71,8 +71,39 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
     puts "flat timing $mode $corner: annotation report not understood, see $out/annotation.txt"
     exit 1
 }
-if {$unannotated || $partial} {
-    fail "$unannotated drivers without parasitics and $partial in part, see $out/annotation.txt"
+# Unread input ports and unused cell outputs drive no load, so their nets carry no wire. Every
+# other driver without parasitics fails.
+set unloaded 0
+if {$unannotated} {
+    set listed 0
+    foreach line [split $annotation \n] {
+        if {![regexp {^ (\S+)$} $line -> name]} {
+            continue
+        }
+        incr listed
+        set driver [get_ports -quiet $name]
+        if {![llength $driver]} {
+            set driver [get_pins -quiet $name]
+        }
+        if {![llength $driver]} {
+            puts "flat timing $mode $corner: unannotated driver $name not found"
+            exit 1
+        }
+        set net [get_nets -quiet -of_objects $driver]
+        set loads [expr {[llength $net] ? [llength [get_pins -quiet -of_objects $net -filter "direction==input"]]
+            + [llength [get_ports -quiet -of_objects $net -filter "direction==output"]] : 0}]
+        if {!$loads} {
+            incr unloaded
+        }
+    }
+    if {$listed != $unannotated} {
+        puts "flat timing $mode $corner: $listed of $unannotated unannotated drivers listed, see $out/annotation.txt"
+        exit 1
+    }
+    puts "flat timing $mode $corner: $unloaded drivers without parasitics drive no load"
+}
+if {$unannotated > $unloaded || $partial} {
+    fail "[expr {$unannotated - $unloaded}] drivers without parasitics and $partial in part, see $out/annotation.txt"
 }
 
 # constraints of the mode
