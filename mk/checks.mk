@@ -51,7 +51,7 @@ check-flat-timing:
 MBIST_DIR := $(CHECKS_BUILD)/mbist
 KIT_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 MACRO_MODELS := $(sort $(wildcard rtl/models/*.sv))
-MBIST_RUN := +test=mbist_fault '+sram_fault_path=u_link3.*g_bank[5].u_bank' +sram_fault_addr=77 +sram_fault_bit=9 +period_ns=1.25
+MBIST_RUN := +test=mbist_fault '+sram_fault_path=u_link3.*g_bank[5].u_bank' +sram_fault_addr=77 +sram_fault_bit=9 +sram_stuck1_path=u_link0 +sram_stuck1_addr=21 +sram_stuck1_bit=40 +period_ns=1.25
 
 # The kit ships models of its RVT cells only. The LVT and SLVT cells behave alike, so they
 # get copies of those models under their own names, in the run's folder.
