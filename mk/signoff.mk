@@ -1,5 +1,7 @@
 # every level from a clean checkout to GDS, then sign-off and the project's own checks;
-# each step runs even when an earlier one fails, and the target fails if any did
+# each step runs even when an earlier one fails, and the target fails if any did. The
+# partition's floorplan is judged at placement, before its chains exist; check-scan-link
+# judges them once stitched.
 SIGNOFF_JOBS ?= 6
 SIGNOFF_STEPS := \
 	"signoff run signoff/mtr_link.toml -j $(SIGNOFF_JOBS)" \
@@ -11,7 +13,8 @@ SIGNOFF_STEPS := \
 	"$(MAKE) check-mbist-gates" \
 	"$(MAKE) sim4" \
 	"$(MAKE) check-targets" \
-	"$(MAKE) check-floorplan"
+	"$(MAKE) check-floorplan-link CHECK_FLOORPLAN='python3 scripts/check_floorplan.py --before-stitch'" \
+	"$(MAKE) check-floorplan-top"
 
 .PHONY: signoff layouts
 
