@@ -1335,7 +1335,8 @@ request.
      - a lost response found by the sweep with the late response retired
        silently, a response over the limit before the sweep, a request on an
        expired entry, a latency exactly at the limit, the sweep switched off
-       on one link, and one lost response under the sustained workload
+       on one link, one lost response under the sustained workload, and the
+       sweep's absolute phase after two core resets
    * - ``test=registers``
      - reset values, writable and reserved bits, read-only registers, unused
        addresses, every counter counting and clearing, one lost update per
@@ -1351,7 +1352,10 @@ request.
    * - ``test=mbist_fault``
      - a stuck-at-0 cell planted in one macro (``+sram_fault_path``,
        ``+sram_fault_addr``, ``+sram_fault_bit``) reported in exactly that
-       macro's result, with the pass bit at 0
+       macro's result, with the pass bit at 0; in one run also a stuck-at-1
+       cell in every macro of link 0 (``+sram_stuck1_path``,
+       ``+sram_stuck1_addr``, ``+sram_stuck1_bit``), each reported with the
+       first failing address that the march order gives
 
 ``make sim4`` repeats ``test=resets`` in the four-state simulator and fails if
 any control output is unknown after the reset.

@@ -52,13 +52,27 @@ Counter saturation arms (``link_regs``, ``viol_counters``), case defaults in ``m
 Surviving mutants
 -----------------
 
+The table above gives the figures at freeze. After it the testbench gained a stuck-at-1 cell
+in every macro of link 0 in the single-macro memory test, with each macro's first failing
+address worked out from the march order, and an absolute check of the sweep phase after two
+core resets in ``test=timeout``. The RTL did not change. The mutant runs ``build/tbmut/top``
+and ``build/tbmut/link`` then caught 29 of 30 and 19 of 20 (control) at both levels.
+
 - ``mtr_top.sv`` ``link_bist_data`` stuck at 1 and ``mbist_collar.sv`` ``data_q`` stuck at 1:
-  the macro models plant only stuck-at-0 cells, which fail at the same address either way.
-- ``check_unit.sv`` bit 1 of ``oldest - entry`` stuck at 0: only the sign bit is read; thought
-  equivalent, not proved.
-- ``table_bank.sv`` ``now - head >= 0`` turned into ``>= 1``: differs only in the first cycle
-  from a zero start while the clear pass holds the sweep off; not proved.
-- ``sram_128x64.sv`` read enable stuck at 1: only adds reads whose data is not used; not proved.
-- ``timeout_sweep.sv`` pointer reset lost, and ``table_bank.sv`` aged test on the forwarded
-  path stuck at 0: both need an absolute check of the sweep phase after reset, which the
-  testbench does not yet make. Listed as weaknesses of the testbench.
+  caught by ``test=mbist_fault`` with the stuck-at-1 cells of link 0. Only link 0's collars
+  hold such a cell, so the same mutant drawn in links 1 to 7 would survive.
+- ``table_bank.sv`` aged test on the forwarded path stuck at 0, and a sweep pointer that keeps
+  its place through a reset: caught by the sweep-phase check of ``test=timeout``.
+- ``check_unit.sv`` bit 1 of ``oldest - entry`` stuck at 0: equivalent by argument. The
+  difference is read only by a signed compare with 0, which depends on bit 31 alone. No proof
+  is committed.
+- ``table_bank.sv`` ``now - head >= 0`` turned into ``>= 1``: equivalent by argument after the
+  first clock edge. The forms differ only when ``now`` equals ``head``; the threshold and the
+  late time are loaded from one ``time_now``, so their difference is always negative with a
+  30-bit limit, and in the first cycle from a zero start ``expire`` has no reader. No proof is
+  committed.
+- ``sram_128x64.sv`` read enable stuck at 1: only adds reads whose data is not used, also in
+  the memory test; equivalent by argument.
+- ``timeout_sweep.sv`` increment enable ``rst_n & sweep_read`` turned into ``sweep_read``
+  (partition mutant 105): differs only under a core reset of one cycle while the sweep runs,
+  below the specified minimum of 32 cycles, so no test is written for it.
