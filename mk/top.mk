@@ -1,5 +1,5 @@
 TOP_BUILD := $(BUILD)/mtr_top
-TOP_THREADS ?= 4
+TOP_THREADS ?= 8
 TOP_CPUS ?=
 TOP_PIN = $(if $(TOP_CPUS),taskset -c $(TOP_CPUS))
 PARTITION_VIEWS ?= $(BUILD)/mtr_link/views
