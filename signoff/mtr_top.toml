@@ -18,7 +18,7 @@ model = ["rtl/models/fakeregfile_64x64.sv"]
 [[macro]]
 name = "mtr_link"
 lef = "build/mtr_link/views/mtr_link.lef"
-gds = "build/mtr_link/views/mtr_link.gds"
+gds = "build/mtr_link/final.gds"
 lib = { slow = "build/mtr_link/views/mtr_link_SS.lib", typical = "build/mtr_link/views/mtr_link_TT.lib", fast = "build/mtr_link/views/mtr_link_FF.lib" }
 
 [[mode]]

@@ -16,10 +16,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # rails and straps
 # M5 and M6 serve the hub and the spine as in the partition. M7 runs over the whole L and meets
 # the partitions' M6 supply pins. Nearly all current is the partitions', so M8 and M9 are close
-# to planes: a VDD and a VSS strap every quarter bump pitch on M8, whose straps may be at most
-# 2 um wide, and a wide pair every half bump pitch on M9. Every second M9 pair stands under a
-# column of bumps, so each bump's pad covers a strap of its own net. A strap's offset is that
-# of its centre line.
+# to planes: a VDD and a VSS strap every quarter bump pitch on M8 and every eighth on M9, 2 um
+# wide, the widest either layer allows. Every fourth M9 pair is centred under a column of bumps,
+# so each bump's pad covers straps of its own net. A strap's offset is that of its centre line.
 set core [[ord::get_db_block] getCoreArea]
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -28,8 +27,9 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pit
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch_m6 -offset 0.5
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch $strap_pitch_m7 -offset 1.0
 add_pdn_stripe -grid core -layer M8 -width $m8_strap -spacing $strap_gap -pitch [expr {$bump_pitch / 4}] -offset $m8_strap
-add_pdn_stripe -grid core -layer M9 -width $m9_strap -spacing $strap_gap -pitch [expr {$bump_pitch / 2}] \
-    -offset [expr {$bump_pitch / 2 - ($m9_strap + $strap_gap) / 2}]
+set m9_pitch [expr {$bump_pitch / 8}]
+add_pdn_stripe -grid core -layer M9 -width $m9_strap -spacing $strap_gap -pitch $m9_pitch \
+    -offset [expr {fmod($bump_pitch / 2 - ($m9_strap + $strap_gap) / 2, $m9_pitch)}]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -89,11 +89,12 @@ for {set column 0} {$x0 + ($column + 0.5) * $bump_pitch < [microns [$core xMax]]
                         dict lappend sources $net [format {["M9", %.3f, %.3f]} [expr {($left + $right) / 2}] [expr {$y + $along}]]
                     }
                 }
-                dict incr bumps $net
                 dict lappend pads $net [list $left [expr {max($bottom, $y - $bump_pad / 2)}] $right [expr {min($top, $y + $bump_pad / 2)}]]
                 set fed 1
-                break
             }
+        }
+        if {[info exists fed]} {
+            dict incr bumps $net
         }
         if {![info exists fed]} {
             error [format "no M9 strap of %s under the bump at (%.2f, %.2f)" $net $x $y]

@@ -29,7 +29,7 @@ set strap_pitch_m5 5.4
 set strap_pitch_m6 5.4
 set strap_pitch_m7 10.8
 set m8_strap 2.0
-set m9_strap 8.0
+set m9_strap 2.0
 set strap_gap 1.04
 set bump_pitch 50.0
 set bump_pad 16.0
