@@ -20,7 +20,7 @@ SIGNOFF_STEPS := \
 
 layouts:
 	$(MAKE) link-gds link-views link-equiv
-	$(MAKE) top-gds check-power-sources
+	$(MAKE) top-gds top-views check-power-sources
 
 signoff: layouts
 	@failed=""; \

@@ -227,3 +227,30 @@ check-power-sources: $(TOP_BUILD)/grid.odb
 	@grep -v '^#' $(TOP_BUILD)/power_sources.toml | cmp -s - <(grep -v '^#' $(TOP_POWER_SOURCES)) \
 	  || { echo "$(TOP_POWER_SOURCES) differs from the grid's feed points: run make top-power-sources"; exit 1; }
 	@echo "bump feed points match the grid"
+
+# hand-off views: each timing corner in a session of its own, then the abstract, netlist,
+# constraints and layout
+TOP_CORNERS := SS TT FF
+TOP_HANDOFF := $(TOP_BUILD)/views
+
+.PHONY: top-views
+.SECONDARY: $(foreach corner,$(TOP_CORNERS),$(TOP_BUILD)/views_$(corner).key)
+
+$(TOP_BUILD)/views_%.key: $(TOP_BUILD)/final.odb flow/mtr_top/views.tcl $(TOP_SETUP) $(PARTITION_VIEWS)/mtr_link_TT.lib FORCE
+	$(top_key)
+
+$(TOP_HANDOFF)/mtr_top_%.lib: $(TOP_BUILD)/views_%.key
+	FLOW_CORNER=$* $(call top_stage,flow/mtr_top/views.tcl,views_$*)
+
+$(TOP_BUILD)/abstract.key: $(TOP_BUILD)/final.odb flow/mtr_top/abstract.tcl $(TOP_SETUP) FORCE
+	$(top_key)
+
+$(TOP_HANDOFF)/mtr_top.lef $(TOP_HANDOFF)/mtr_top.v $(TOP_HANDOFF)/mtr_top.sdc &: $(TOP_BUILD)/abstract.key
+	$(call top_stage,flow/mtr_top/abstract.tcl,abstract)
+
+$(TOP_HANDOFF)/mtr_top.gds: $(TOP_BUILD)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+top-views: $(foreach corner,$(TOP_CORNERS),$(TOP_HANDOFF)/mtr_top_$(corner).lib) \
+	$(TOP_HANDOFF)/mtr_top.lef $(TOP_HANDOFF)/mtr_top.gds
