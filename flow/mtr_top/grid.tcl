@@ -16,8 +16,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # rails and straps
 # M5 and M6 serve the hub and the spine as in the partition. M7 runs over the whole L and meets
 # the partitions' M6 supply pins. Nearly all current is the partitions', so M8 and M9 are close
-# to planes: a VDD and a VSS strap every quarter bump pitch on M8 and every eighth on M9, 2 um
-# wide, the widest either layer allows. Every fourth M9 pair is centred under a column of bumps,
+# to planes: a VDD and a VSS strap every eighth of the bump pitch on M8 and M9, 2 um wide, the
+# widest either layer allows. Every fourth M9 pair is centred under a column of bumps,
 # so each bump's pad covers straps of its own net. A strap's offset is that of its centre line.
 set core [[ord::get_db_block] getCoreArea]
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
@@ -26,7 +26,7 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch_m5 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch_m6 -offset 0.5
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch $strap_pitch_m7 -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width $m8_strap -spacing $strap_gap -pitch [expr {$bump_pitch / 4}] -offset $m8_strap
+add_pdn_stripe -grid core -layer M8 -width $m8_strap -spacing $strap_gap -pitch [expr {$bump_pitch / 8}] -offset $m8_strap
 set m9_pitch [expr {$bump_pitch / 8}]
 add_pdn_stripe -grid core -layer M9 -width $m9_strap -spacing $strap_gap -pitch $m9_pitch \
     -offset [expr {fmod($bump_pitch / 2 - ($m9_strap + $strap_gap) / 2, $m9_pitch)}]
