@@ -122,3 +122,37 @@ layout now has M8 at 6.25 um, and its drop remains over the top's 2.0%.
 Sign-off's SRAM power is the macro models' own plus the specification's estimate, which the
 limits give as ``[power.macro_mw]``: 68.5 mW a partition, where the specification takes
 19.6 mW. The partition's drop (0.28%) and the top's are read with that power.
+
+The top's whole run ``top-010`` on this grid, at commit 791649d, ended open on the drop alone::
+
+   PASS  slack        84 of 84 items passed
+   OPEN  ir           0 of 2 items passed
+           fail drop/VDD: 2.2948 % (at most 2), 14.5 mV at u_link5 (310.581, 102.134) [open: ...]
+           fail drop/VSS: 2.2252 % (at most 2), 14 mV at u_link5 (310.581, 103.1) [open: ...]
+   PASS  drc          3 of 3 items passed
+   PASS  levels       1 of 1 items passed
+   SIGNOFF OPEN mtr_top (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures: setup +37.3 ps at SS (``rec_ready`` into the merge's record register), hold
++2.7 ps at FF, top clock skew 40.4 ps, clock-pin slew 40.0 ps, 25,371 placed cells, 594.2 mW.
+The run recorded its figures in ``runs/signoff.csv``. DRC ran on 497 of the die's 2,484
+windows, as sign-off draws them.
+
+The project's own checks on the final netlists of ``link-010`` and ``top-010``:
+
+=====================================  ==============================================
+check                                  result
+=====================================  ==============================================
+flat timing, every mode, SS and FF     setup +28.5 ps, hold +3.3 ps, partition skew
+                                       21.7 ps, skew through the hierarchy 44.1 ps (SS)
+                                       and 49.7 ps (FF)
+scan shift, both levels                PASS, 136 chains, 44,257 flops
+memory test through the TAP            PASS, stuck-at-0 in link 3, stuck-at-1 in link 0
+four-state reset simulation            PASS
+SLVT share                             2.6% partition, 4.8% top
+summed drop                            FAIL, 2.58% against 2.4%
+partition utilization (placed)         FAIL, 54.1% against 53% within 1 point
+=====================================  ==============================================
+
+``make layouts`` from a clean checkout, at the layouts' thread counts, gave both levels' final
+DEFs equal bit for bit to the judged ones. The GDS files differ only in their time stamps.

@@ -12,3 +12,17 @@ mtr_link,setup_slack_ns,0.060277
 mtr_link,synth_cells,18709
 mtr_link,timed_endpoints,43639
 mtr_link,wire_length_um,207840
+mtr_top,bench_msgs_per_kcycle,4000
+mtr_top,cell_area_um2,3603.96
+mtr_top,core_area_um2,238729
+mtr_top,die_area_um2,242984
+mtr_top,excepted_endpoints,6124
+mtr_top,exceptions,20
+mtr_top,hold_slack_ns,0.002691
+mtr_top,max_delays_ns,1.25
+mtr_top,period_ns,1.25
+mtr_top,power_mw,594.206
+mtr_top,setup_slack_ns,0.037319
+mtr_top,synth_cells,16460
+mtr_top,timed_endpoints,48302
+mtr_top,wire_length_um,662835

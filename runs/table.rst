@@ -82,6 +82,11 @@ Whole sign-off runs of the partition, on run 004's layout:
 The whole run ``link-pass`` on the same layout, after the model fix, ended in SIGNOFF PASS with
 28 checks passed; its figures equal those of ``link-final``.
 
+Run 010 gave the partition's valid inputs 760 ps instead of 660 and built its layout and views
+again (commit 4b2a826). Its whole sign-off run ``link-010`` ended in SIGNOFF PASS with 28
+checks passed: setup +62.9 ps at SS, hold +11.7 ps at FF, skew 18.1 ps, drop 0.28%, die
+76.842 x 166.860 um, 18,703 synthesized and 23,790 placed cells.
+
 Runs of the top
 ===============
 
@@ -141,3 +146,27 @@ router's markers at the end of detailed routing, and area the flow's design area
      - 0
      - 0
      - 106,347 um2
+   * - 010 delay cells out of setup repair
+     - GDS
+     - -13.7 ps
+     - -22.6 ps
+     - +6.2 ps
+     - 0
+     - 0
+     - 106,490 um2
+   * - 010 valid-bit budget of the partition
+     - GDS, whole sign-off ``top-010a``
+     - +30.9 ps
+     - 0
+     - +4.8 ps
+     - 0
+     - 0
+     - 106,478 um2
+   * - 010 M9 at 2 um, M8 pair every 6.25 um
+     - GDS, whole sign-off ``top-010``
+     - +37.3 ps
+     - 0
+     - +2.7 ps
+     - 0
+     - 0
+     - 106,430 um2
