@@ -15,10 +15,10 @@ test-function:
 	signoff run signoff/mtr_top.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_DIR)/top-function
 
 # the partition through global placement with its failure checks, equivalence of that netlist
-# with the RTL, and the floorplan and scan targets
+# with the RTL, the floorplan and scan targets, and the own checks on small broken inputs
 test-flow:
 	$(MAKE) link-checks link-equiv
-	$(MAKE) check-floorplan-selftest
+	$(MAKE) check-floorplan-selftest check-own-selftest
 	$(MAKE) check-floorplan-link CHECK_FLOORPLAN='python3 scripts/check_floorplan.py --before-stitch'
 
 # constraints and taps of every level before routing
