@@ -25,7 +25,29 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch_m5 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch_m6 -offset 0.5
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch $strap_pitch_m7 -offset 1.0
+# M7 pairs stand at an eighth of the partitions' pitch, and one pair is centred on each
+# partition's vertical centre line: sign-off draws a partition's whole current from its M6
+# supply pins along that line, and an M7 strap of each net there takes it up through V6 at
+# once instead of along 5 um of the 0.288 um M6 pins (about 6 mV at 2 mA a pin).
+set centres {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $partition} {
+        set box [$inst getBBox]
+        lappend centres [expr {[microns [expr {([$box xMin] + [$box xMax]) / 2}]]}]
+    }
+}
+set centres [lsort -real -unique $centres]
+set slot_step [expr {[lindex $centres 1] - [lindex $centres 0]}]
+foreach a $centres {
+    set steps [expr {($a - [lindex $centres 0]) / $slot_step}]
+    if {abs($steps - round($steps)) > 1e-6} {
+        error "partition centre at $a um is off the slot pitch of $slot_step um"
+    }
+}
+set strap_pitch_m7 [expr {$slot_step / $m7_straps_per_slot}]
+set m7_strap 0.544
+set m7_offset [expr {fmod([lindex $centres 0] - $m7_strap - [microns [$core xMin]], $strap_pitch_m7)}]
+add_pdn_stripe -grid core -layer M7 -width $m7_strap -spacing $m7_strap -pitch $strap_pitch_m7 -offset $m7_offset
 add_pdn_stripe -grid core -layer M8 -width $m8_strap -spacing $strap_gap -pitch [expr {$bump_pitch / 8}] -offset $m8_strap
 set m9_pitch [expr {$bump_pitch / 8}]
 add_pdn_stripe -grid core -layer M9 -width $m9_strap -spacing $strap_gap -pitch $m9_pitch \

@@ -27,7 +27,8 @@ set tap_distance 25
 set short_row 14.0
 set strap_pitch_m5 5.4
 set strap_pitch_m6 5.4
-set strap_pitch_m7 10.8
+# M7 straps per partition slot: the M7 pitch is the slot pitch over this count
+set m7_straps_per_slot 8
 set m8_strap 2.0
 set m9_strap 2.0
 set strap_gap 1.04
