@@ -43,7 +43,7 @@ set row_height [microns [[$tap getSite] getHeight]]
 set tap_width [microns [$tap getWidth]]
 set tap_area 0.0
 foreach pass {1 2 3} {
-    set core_area [expr {($cell_area + $macro_area + $tap_area) / $utilization}]
+    set core_area [expr {(($cell_area + $tap_area) * (1 + $placement_growth) + $macro_area) / $utilization}]
     set height [expr {max(sqrt($aspect * $core_area), $column_height)}]
     set height [expr {ceil($height / $row_height) * $row_height}]
     set width [expr {ceil($core_area / $height / $site_width) * $site_width}]
@@ -61,7 +61,9 @@ puts $report [format "cell area %.1f um2 (flops as scan flops)" $cell_area]
 puts $report [format "macro area %.1f um2" $macro_area]
 puts $report [format "tap area %.1f um2 (estimate)" $tap_area]
 puts $report [format "core %.3f x %.3f um, %.1f um2, height/width %.2f" $width $height [expr {$width * $height}] [expr {$height / $width}]]
-puts $report [format "utilization %.1f%%" [expr {100 * ($cell_area + $macro_area + $tap_area) / ($width * $height)}]]
+puts $report [format "utilization %.1f%% of synthesis, %.1f%% with what placement adds" \
+    [expr {100 * ($cell_area + $macro_area + $tap_area) / ($width * $height)}] \
+    [expr {100 * (($cell_area + $tap_area) * (1 + $placement_growth) + $macro_area) / ($width * $height)}]]
 close $report
 
 save_stage floorplan

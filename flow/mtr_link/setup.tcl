@@ -7,6 +7,11 @@ set modes {func mbist shift capture}
 # floorplan
 set site asap7sc7p5t
 set utilization 0.53
+# Cell area that placement adds to the synthesized cells, as a share of them: port buffers,
+# the repair of the valid inputs' budget, and taps beyond the estimate where the macros cut
+# the rows. Run link-010 placed 3,432.0 um2 of cells and taps on an estimate of 3,297.2
+# (4.1%). The outline counts it, so that the placed partition is at its utilization.
+set placement_growth 0.041
 set aspect 2.0
 # A multiple of the row height and of the M4 pitch, so that the pins of the stacked
 # macros land on M4 tracks.
