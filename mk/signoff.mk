@@ -3,9 +3,11 @@
 # partition's floorplan is judged at placement, before its chains exist; check-scan-link
 # judges them once stitched.
 SIGNOFF_JOBS ?= 6
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the main figures.
+SIGNOFF_ARGS ?=
 SIGNOFF_STEPS := \
-	"signoff run signoff/mtr_link.toml -j $(SIGNOFF_JOBS)" \
-	"signoff run signoff/mtr_top.toml -j $(SIGNOFF_JOBS)" \
+	"signoff run signoff/mtr_link.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)" \
+	"signoff run signoff/mtr_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)" \
 	"$(MAKE) check-flat-timing" \
 	"$(MAKE) scan-sim-link SCAN_LINK_STAGE=final" \
 	"$(MAKE) scan-sim-top SCAN_TOP_STAGE=final" \
