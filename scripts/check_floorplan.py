@@ -9,7 +9,7 @@ from collections import defaultdict
 TARGETS = {
     "link": {
         "utilization": 53.0,
-        "utilization_tolerance": 3.0,
+        "utilization_tolerance": 1.0,
         "chains": 16,
         "unscanned_clocks": [],
         "top_layer": "M6",
