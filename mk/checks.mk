@@ -52,6 +52,9 @@ MBIST_DIR := $(CHECKS_BUILD)/mbist
 KIT_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 MACRO_MODELS := $(sort $(wildcard rtl/models/*.sv))
 MBIST_RUN := +test=mbist_fault '+sram_fault_path=u_link3.*g_bank[5].u_bank' +sram_fault_addr=77 +sram_fault_bit=9 +sram_stuck1_path=u_link0 +sram_stuck1_addr=21 +sram_stuck1_bit=40 +period_ns=1.25
+# A second run plants a stuck-at-1 cell in all 88 macros, so that every link's memory collars
+# show one; in link 3's bank 5 it is found before that macro's stuck-at-0 cell.
+MBIST_RUN_ALL := +test=mbist_fault '+sram_fault_path=u_link3.*g_bank[5].u_bank' +sram_fault_addr=77 +sram_fault_bit=9 +sram_stuck1_path=u_link +sram_stuck1_addr=45 +sram_stuck1_bit=62 +period_ns=1.25
 
 # The kit ships models of its RVT cells only. The LVT and SLVT cells behave alike, so they
 # get copies of those models under their own names, in the run's folder.
@@ -68,21 +71,26 @@ define mbist_gates
 	done
 	@ls $(KIT_MODELS)/asap7sc7p5t_*_RVT_TT_*.v $(KIT_MODELS)/empty.v $(1)/cells/*.v > $(1)/files.f
 	@printf '%s\n' $(MACRO_MODELS) $(2) $(FINAL_TOP_NETLIST) $(SIM_TB) >> $(1)/files.f
-	$(CHECK_PIN) $(call SIM4_RUN,$(1)/files.f,$(SIM_TOP),$(MBIST_RUN)) > $(1)/run.log 2>&1; echo $$? > $(1)/status
+	$(CHECK_PIN) $(call SIM4_RUN,$(1)/files.f,$(SIM_TOP),$(3)) > $(1)/run.log 2>&1; echo $$? > $(1)/status
 endef
 
 check-mbist-gates:
-	$(call mbist_gates,$(MBIST_DIR),$(FINAL_LINK_NETLIST))
+	$(call mbist_gates,$(MBIST_DIR),$(FINAL_LINK_NETLIST),$(MBIST_RUN))
 	@grep -h 'stuck at 0\|^ERROR\|^BENCH' $(MBIST_DIR)/run.log
 	@[ "$$(cat $(MBIST_DIR)/status)" = 0 ] && grep -qx 'BENCH PASS' $(MBIST_DIR)/run.log \
 	  || { echo "check-mbist-gates: no BENCH PASS, see $(MBIST_DIR)/run.log"; exit 1; }
+	$(call mbist_gates,$(MBIST_DIR)-all,$(FINAL_LINK_NETLIST),$(MBIST_RUN_ALL))
+	@grep -h 'cell planted\|^ERROR\|^BENCH' $(MBIST_DIR)-all/run.log
+	@[ "$$(cat $(MBIST_DIR)-all/status)" = 0 ] && grep -qx 'BENCH PASS' $(MBIST_DIR)-all/run.log \
+	  && grep -q 'stuck-at-1 cell in 88$$' $(MBIST_DIR)-all/run.log \
+	  || { echo "check-mbist-gates: no BENCH PASS with 88 stuck-at-1 cells, see $(MBIST_DIR)-all/run.log"; exit 1; }
 
 # The same run on a partition netlist whose result output is cut must fail on the results.
 check-mbist-gates-selftest:
 	$(call need_files,$(FINAL_LINK_NETLIST))
 	@mkdir -p $(CHECKS_BUILD)/mbist-cut
 	sed -f tests/cases/own_mbist_cut_result.sed $(FINAL_LINK_NETLIST) > $(CHECKS_BUILD)/mbist-cut/mtr_link.v
-	$(call mbist_gates,$(CHECKS_BUILD)/mbist-cut/run,$(CHECKS_BUILD)/mbist-cut/mtr_link.v)
+	$(call mbist_gates,$(CHECKS_BUILD)/mbist-cut/run,$(CHECKS_BUILD)/mbist-cut/mtr_link.v,$(MBIST_RUN))
 	! grep -qx 'BENCH PASS' $(CHECKS_BUILD)/mbist-cut/run/run.log
 	grep -q 'macro [0-9]* result' $(CHECKS_BUILD)/mbist-cut/run/run.log
 	@echo "memory test on gates: a cut result output fails"
