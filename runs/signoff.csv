@@ -1,28 +1,28 @@
 name,figure,value
 mtr_link,bench_msgs_per_kcycle,4000
-mtr_link,cell_area_um2,3554.9
-mtr_link,core_area_um2,8373.41
-mtr_link,die_area_um2,12830.9
+mtr_link,cell_area_um2,3559.07
+mtr_link,core_area_um2,8627.95
+mtr_link,die_area_um2,13092.2
 mtr_link,excepted_endpoints,0
 mtr_link,exceptions,8
-mtr_link,hold_slack_ns,0.013394
+mtr_link,hold_slack_ns,0.013579
 mtr_link,period_ns,1.25
-mtr_link,power_mw,73.7868
-mtr_link,setup_slack_ns,0.060277
-mtr_link,synth_cells,18709
+mtr_link,power_mw,73.6901
+mtr_link,setup_slack_ns,0.040909
+mtr_link,synth_cells,18703
 mtr_link,timed_endpoints,43639
-mtr_link,wire_length_um,207840
+mtr_link,wire_length_um,208279
 mtr_top,bench_msgs_per_kcycle,4000
-mtr_top,cell_area_um2,3603.96
-mtr_top,core_area_um2,238729
-mtr_top,die_area_um2,242984
+mtr_top,cell_area_um2,3596.01
+mtr_top,core_area_um2,244552
+mtr_top,die_area_um2,248863
 mtr_top,excepted_endpoints,6124
 mtr_top,exceptions,20
-mtr_top,hold_slack_ns,0.002691
+mtr_top,hold_slack_ns,0.006144
 mtr_top,max_delays_ns,1.25
 mtr_top,period_ns,1.25
-mtr_top,power_mw,594.206
-mtr_top,setup_slack_ns,0.037319
+mtr_top,power_mw,593.857
+mtr_top,setup_slack_ns,0.040414
 mtr_top,synth_cells,16460
 mtr_top,timed_endpoints,48302
-mtr_top,wire_length_um,662835
+mtr_top,wire_length_um,585496
