@@ -7,8 +7,8 @@ partitions inside it. The capture controller fills the notch at the northeast
 corner and connects on the notch edges. The decoders deliver the link messages
 on the south and west edges. The block routes M1 to M7 and takes its supply
 on M8 and M9 from bumps at 50 um pitch over the whole L. Its outline is an L in
-a bounding box of 535.68 x 453.60 um with a notch of 267.84 x 226.80 um at the
-northeast corner, 182,238 um2 in all.
+a bounding box of 548.64 x 453.60 um with a notch of 274.32 x 226.80 um at the
+northeast corner, 186,647 um2 in all.
 
 
 Clocks
@@ -147,9 +147,11 @@ Power
 
 The block takes VDD and VSS from bumps at 50 um pitch over the whole L,
 VDD and VSS alternating in both directions, 69 bumps in all. Each bump's pad
-is a 16 um supply pin on M9 over the straps of its net. M9 has a 2 um VDD and
-VSS strap pair every 6.25 um and M8 one every 12.5 um, both at the layers'
-widest. Its share of the static drop is
+is a 16 um supply pin on M9 over the straps of its net. M9 and M8 each have a
+2 um VDD and VSS strap pair every 6.25 um, the layers' widest. M7 has a
+0.544 um pair every 10.8 um, an eighth of the partitions' pitch, with one pair
+centred over each partition, where it meets the partition's M6 supply pins.
+Its share of the static drop is
 2.0% per rail at SS for the top's own grid and 0.4% inside each partition, so
 2.4% in all at the peak workload, which is 3% at 1.25 times that workload.
 Drop outside the bumps is the chip's. SRAM power in the analysis is an

@@ -981,6 +981,15 @@ by the height, 70.6 um (1,308 sites).
 The first synthesis replaces N x a by its own cell area. The height stays and
 the width follows, and the outline is then frozen with the utilization.
 
+Utilization is judged on the placed partition, which holds more than the
+synthesized cells: port buffers, the repair of the valid inputs' budget, and
+taps where the macros cut the rows. The first layouts placed 4.1% more cell
+and tap area than synthesis and the tap estimate gave, and read 54.1% on an
+outline sized at 53%. The outline therefore counts that share on top of the
+synthesized cells and taps:
+
+   A = ((N x a + A_tap) x 1.041 + A_macro) / 0.53
+
 Banks 0 to 3 and histogram lane 0 stand in a column along the west edge,
 mirrored so that their pins face east. Banks 4 to 7 and histogram lane 1
 stand along the east edge with their pins facing west. The histogram macros

@@ -42,6 +42,10 @@ The top's outline is an L in a bounding box of 535.68 x 453.60 um, with the nort
 capture controller. Its area is 182,238 um2. These figures are read from the routed DEFs of
 both levels (``DIEAREA``).
 
+These were the outlines at freeze. Run 011 sized the partition for 53% on its placed layout,
+which grew it to a die of 78.462 x 166.860 um and the top's L to 548.64 x 453.60 um
+(186,647 um2); the RTL did not change. The README gives the current outline.
+
 Coverage gaps left
 ------------------
 

@@ -87,6 +87,13 @@ again (commit 4b2a826). Its whole sign-off run ``link-010`` ended in SIGNOFF PAS
 checks passed: setup +62.9 ps at SS, hold +11.7 ps at FF, skew 18.1 ps, drop 0.28%, die
 76.842 x 166.860 um, 18,703 synthesized and 23,790 placed cells.
 
+Run 011 sized the outline so that the placed partition is at 53% utilization (core 74.142 x
+162.540 um, die 78.462 x 166.860 um) and was built from a clean checkout by ``make signoff``
+at commit 231c48f. Its whole sign-off run ``link-011`` ended in SIGNOFF PASS with 26 checks
+passed (lock not applicable in the clone): setup +40.9 ps at SS, hold +13.6 ps at FF, skew
+20.5 ps, clock-pin slew 42.8 ps, drop 0.28%, 18,703 synthesized and 24,121 placed cells, flow
+design area 6,565 um2, no router marker.
+
 Runs of the top
 ===============
 
@@ -170,3 +177,15 @@ router's markers at the end of detailed routing, and area the flow's design area
      - 0
      - 0
      - 106,430 um2
+   * - 011 M7 pairs on the partitions' centres, resized partition
+     - GDS, whole sign-off ``top-011`` from a clean checkout
+     - +40.4 ps
+     - 0
+     - +6.1 ps
+     - 0
+     - 0
+     - 108,622 um2
+
+Run 011's whole run ``top-011`` ended in SIGNOFF PASS with 28 checks passed: drop 1.75% VDD
+and 1.69% VSS, top clock skew 28.3 ps, clock-pin slew 41.5 ps, 593.9 mW, 25,306 placed cells
+(record 011).

@@ -16,39 +16,54 @@ The specification is [doc/plan.rst](doc/plan.rst), the port and register behavio
 [doc/design_review.rst](doc/design_review.rst) and the notes for chip integration
 [doc/integration.rst](doc/integration.rst).
 
-**Status: the design is not signed off.** The partition `mtr_link` is signed off: its whole sign-off run `link-010` ended in SIGNOFF PASS (28 checks passed). The top `mtr_top` ended its whole run `top-010` in SIGNOFF OPEN: 28 checks passed, DRC and LVS among them, and only the static drop is open (2.29% against the top's 2.0%). The project's own checks pass except the summed drop and the partition's utilization.
+**Status: both levels are signed off.** `make signoff` from a clean checkout of commit 231c48f
+built both levels from RTL to GDS and hand-off views, and their whole sign-off runs ended in
+SIGNOFF PASS: `link-011` (26 checks passed) and `top-011` (28 passed). The project's own checks
+passed in the same run. Sign-off's lock check was not applicable in that clone, which has no
+lock folder beside it; `signoff lock` passes in the working copy.
 
-The partition's figures come from run `link-010`, its whole sign-off run on the layout built at
-commit 4b2a826. The top's come from run `top-010` on the layout built at commit 791649d. The
-RTL is unchanged since the freeze at 4d7bafc. Run records are in [runs/](runs/table.rst), the
-sign-off report excerpts in [runs/010_valid_budget_and_repair.rst](runs/010_valid_budget_and_repair.rst).
+All figures below come from runs `link-011` and `top-011` (commit 231c48f), except where a row
+names another run. The RTL is unchanged since the freeze at 4d7bafc; the partition's outline
+was resized after it to meet its 53% utilization on the placed layout. Run records are in
+[runs/](runs/table.rst), the sign-off report excerpts in
+[runs/011_centre_straps_and_outline.rst](runs/011_centre_straps_and_outline.rst).
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, functional and MBIST | 800 MHz (1.25 ns), SS 0.63 V 100 C, 5% OCV | partition: setup +62.9 ps at SS, hold +11.7 ps at FF; top: setup +37.3 ps at SS, hold +2.7 ps at FF; all four modes, three corners | `link-010`, `top-010` |
-| flat timing of both levels | setup and hold in every mode at SS and FF | setup +28.5 ps at SS, hold +3.3 ps at FF, every mode | own check `make check-flat-timing` on both runs' netlists and SPEF |
-| scan shift and capture | 100 MHz at SS and FF | setup +8.81 ns, hold +11.7 ps (partition); setup +1.04 ns, hold +2.7 ps (top) | `link-010`, `top-010` |
-| uncertainty, derates, port budgets | 35/8 ps; 5%; 560/500/2200/8000/7000 ps | sdc, constrained and exceptions checks pass at both levels | `link-010`, `top-010` |
-| skew within a partition | 80 ps (designed to 60) | 18.1 ps alone, 21.7 ps in flat timing | `link-010`, flat timing |
-| skew through the hierarchy | 100 ps (20 ps for the trunk) | 44.1 ps at SS, 49.7 ps at FF over every core_clk register of both levels; the eight partition clock pins within 18.9 ps (SS) | flat timing; the top flow's clock report |
-| clock-pin slew | 60 ps at TT | partition 41.5 ps, top 40.0 ps | `link-010`, `top-010` |
-| partition utilization | 53% at RTL freeze | **54.1%** on the placed partition, 55.6% on its final layout (cells, taps and macros over the core); listed as a miss | own check `make check-targets` |
-| SLVT share | at most 32% | partition 2.6%, top 6.8% of placed cells | `make check-targets` |
-| static drop | 0.4% partition, 2.0% top, 2.4% in all at the peak workload | partition 0.28%, top **2.29% VDD, 2.23% VSS (open)**, sum **2.58% (over)** | `link-010`, `top-010`, `make check-targets` |
+| core clock, functional and MBIST | 800 MHz (1.25 ns), SS 0.63 V 100 C, 5% OCV | partition: setup +40.9 ps at SS, hold +13.6 ps at FF; top: setup +40.4 ps at SS, hold +6.1 ps at FF; all four modes, three corners | `link-011`, `top-011` |
+| flat timing of both levels | setup and hold in every mode at SS and FF | setup +34.9 ps at SS, hold +6.2 ps at FF, every mode | own check `make check-flat-timing` on both runs' netlists and SPEF |
+| scan shift and capture | 100 MHz at SS and FF | setup +8.79 ns, hold +13.6 ps (partition); setup +1.04 ns, hold +6.1 ps (top) | `link-011`, `top-011` |
+| uncertainty, derates, port budgets | 35/8 ps; 5%; 560/500/2200/8000/7000 ps | sdc, constrained and exceptions checks pass at both levels | `link-011`, `top-011` |
+| skew within a partition | 80 ps (designed to 60) | 20.5 ps alone, 23.1 ps in flat timing | `link-011`, flat timing |
+| skew through the hierarchy | 100 ps (20 ps for the trunk) | 34.5 ps at SS, 33.3 ps at FF over every core_clk register of both levels; the eight partition clock pins within 10.9 ps (SS) | flat timing; the top flow's clock report |
+| clock-pin slew | 60 ps at TT | partition 42.8 ps, top 41.5 ps | `link-011`, `top-011` |
+| partition utilization | 53% at RTL freeze | 53.0% on the placed partition (cells, taps and macros over the core) | own check `make check-targets` |
+| SLVT share | at most 32% | partition 1.8%, top 7.5% of placed cells | `make check-targets` |
+| static drop | 0.4% partition, 2.0% top, 2.4% in all at the peak workload | partition 0.28%; top 1.75% VDD, 1.69% VSS; sum 2.03% | `link-011`, `top-011`, `make check-targets` |
 | sustained rate | 4 messages per link per cycle | 4000 per 1,000 cycles (`FIGURE msgs_per_kcycle`) | bench `test=workload` |
 | input to record latency | at most 12 cycles | 7 cycles, asserted | bench `test=latency` |
-| cells, partition | about 26,000 | 18,703 synthesized, 23,790 placed with taps, fill aside | `link-010` |
-| cells, top own logic | about 14,000 (ceiling 28,000 placed) | 16,460 synthesized, 25,371 placed | `top-010` |
+| cells, partition | about 26,000 | 18,703 synthesized, 24,121 placed with taps, fill aside | `link-011` |
+| cells, top own logic | about 14,000 (ceiling 28,000 placed) | 16,460 synthesized, 25,306 placed | `top-011` |
 | macros | 88 | 11 per partition, 88 in all | — |
 | scan | 16 chains per partition, 8 at the top, balanced within one flop | partition 16 chains of 315 to 316 flops; top 8 chains of 489 to 490 with one lockup latch (core_clk to cfg_clk) | chain lists of the stitch stages, `make check-scan-link check-scan-top` |
 | scan shift simulation | every chain of the final netlists | PASS at both levels: 136 chains, 44,257 flops, one lockup latch, flushed with 0s, 1s, alternating and scrambled bits | `make scan-sim-top SCAN_TOP_STAGE=final` |
-| MBIST through the TAP | per-macro pass/fail and the first failing address | PASS on the final netlists of both levels: a stuck-at-0 cell in link 3 bank 5 and stuck-at-1 cells in all 11 macros of link 0, each macro's result and first failing address checked | `make check-mbist-gates` |
+| MBIST through the TAP | per-macro pass/fail and the first failing address | PASS on the final netlists of both levels, in two runs: a stuck-at-0 cell in link 3 bank 5 with stuck-at-1 cells in link 0's 11 macros, and the same stuck-at-0 cell with a stuck-at-1 cell in all 88 macros; each macro's result and first failing address checked | `make check-mbist-gates` (the second run from the working copy, after `make signoff`) |
 | no unknown control output after reset (R1) | four-state simulation | PASS | `make sim4` |
-| coverage | 90% lines and branches | partition 99.2% / 98.9%, top 99.0% / 98.0% | `link-010`, `top-010` |
-| mutants | 85% of all, 70% of control | 29 of 30 and 19 of 20 at both levels | mutant runs in [runs/005](runs/005_rtl_freeze.rst) |
-| DRC, LVS, routing | no marker beyond a stock block's | partition: 0 router markers, DRC and LVS pass; top: 0 router markers, DRC (497 of 2,484 windows) and LVS pass | `link-010`, `top-010` |
+| coverage | 90% lines and branches | partition 99.2% / 98.9%, top 99.0% / 98.0% | `link-011`, `top-011` |
+| mutants | 85% of all, 70% of control | 96.7% of all and 95.0% of control at both levels | `link-011`, `top-011`; survivors in [runs/005](runs/005_rtl_freeze.rst) |
+| DRC, LVS, routing | no marker beyond a stock block's | partition: 0 router markers, DRC (36 of 136 windows) and LVS pass; top: 0 router markers, DRC (506 of 2,530 windows) and LVS pass | `link-011`, `top-011` |
+
+## Outline
+
+For the limits, from the routed layouts of `link-011` and `top-011` (`DIEAREA`):
+
+- partition `mtr_link`: die 78.462 x 166.860 um, 13,092.2 um2, core 74.142 x 162.540 um inside a
+  2.16 um margin; 53.0% utilization on the placed partition;
+- top `mtr_top`: an L in a bounding box of 548.64 x 453.60 um with the northeast notch of
+  274.32 x 226.80 um (inner corner at 274.32, 226.80 um) left to the capture controller,
+  186,647 um2 (sign-off's die area counts the bounding box, 248,863 um2).
 
 ## Test command
 
@@ -66,7 +81,7 @@ targets:
 | `make model` | the Murphi models of the tag protocol and the table pipeline (needs the `rumur` package; outside CI) |
 | `make link-views` | the partition from RTL to GDS and its hand-off views (LEF, Liberty SS/TT/FF, netlist, SPEF, SDC) |
 | `make top-views` | the top to GDS on the partition's views, and its own hand-off views |
-| `make signoff` | both levels from a clean checkout to GDS, both whole sign-off runs and the project's own checks |
+| `make signoff` | both levels from a clean checkout to GDS, both whole sign-off runs and the project's own checks (`SIGNOFF_JOBS=N` sets sign-off's parallel jobs, `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
 
 ## Tools
 
@@ -87,28 +102,29 @@ Closed:
   mutants above their bars; RTL freeze at commit 4d7bafc
   ([runs/005_rtl_freeze.rst](runs/005_rtl_freeze.rst));
 - the partition from RTL to GDS with scan stitched by placement, clock tree, routing, ECO stage
-  and hand-off views, signed off (SIGNOFF PASS, run `link-010`);
+  and hand-off views, signed off (SIGNOFF PASS, run `link-011`);
 - the top from RTL to GDS on the partition's views: L floorplan, scan stitching with a lockup
-  latch, clock trunk, routing, ECO stage, power grid from the bumps, and hand-off views;
+  latch, clock trunk, routing, ECO stage, power grid from the bumps, and hand-off views, signed
+  off (SIGNOFF PASS, run `top-011`);
+- `make signoff` from a clean checkout: both levels to GDS, both whole sign-off runs and the
+  own checks, in 117 minutes on this machine;
 - flat timing of both levels, the scan shift and MBIST simulations on the final netlists, the
-  four-state reset simulation, and the SLVT share.
+  four-state reset simulation, the SLVT share, the summed drop and the partition's utilization.
 
-Open (the first two in [signoff/pending](signoff/pending)):
-- the top's static drop: 2.29% VDD and 2.23% VSS against its 2.0% share, with M8 and M9 already
-  at their densest 2 um straps; sign-off counts each partition's 73.7 mW at its centre and an
-  SRAM power of 68.5 mW a partition (the macro models' own plus the specification's 19.6 mW),
-  and the summed drop of both levels is 2.58% against 2.4%
-  ([runs/010](runs/010_valid_budget_and_repair.rst));
-- the partition's utilization, 54.1% on the placed layout against 53% within one point;
-- `make signoff` has not been run whole from a clean checkout. `make layouts` from a clean
-  checkout rebuilt both levels' final DEFs bit for bit equal to those that sign-off judged; the
-  sign-off runs and own checks were then run one by one with the same commands.
+Open: nothing is listed in [signoff/pending](signoff/pending).
 
-Weaknesses found and not yet mended:
-- Only link 0's memory collars hold a stuck-at-1 cell in the tests, so a collar data bit stuck at
-  1 in links 1 to 7 would go unseen; three surviving mutants rest on arguments, not proofs
-  ([runs/005](runs/005_rtl_freeze.rst)).
-- The floorplan check allows 3 points of utilization and the target check 1 point.
+Weaknesses and notes:
+- In sign-off's bench runs, which its mutant check replays, only link 0's memory collars hold a
+  stuck-at-1 cell, so a collar data bit stuck at 1 drawn in links 1 to 7 would survive there.
+  The own memory test on the final netlists plants one in all 88 macros. Three surviving
+  mutants rest on arguments, not proofs ([runs/005](runs/005_rtl_freeze.rst)).
+- Sign-off adds the specification's SRAM estimate (2.0 and 1.2 mW a macro) to the power that
+  the macro models' Liberty views already give, so it counts 68.5 mW of SRAM power a partition
+  where the specification takes 19.6 mW. The drop figures rest on that larger power, and on
+  each partition's current drawn along its centre line, as sign-off models a hardened block.
+- Timing and power of paths through the SRAM macros are estimates: their views are typical only.
+- DRC ran on the windows that sign-off draws (36 of 136 for the partition, 506 of 2,530 for the
+  top), not on the whole die.
 
 ## Repository
 
