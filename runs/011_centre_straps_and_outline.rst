@@ -146,3 +146,21 @@ After the run, the memory test gained a second run with a stuck-at-1 cell in all
    BENCH PASS
    stuck-at-0 cell planted in 1 macros, stuck-at-1 cell in 88
    BENCH PASS
+
+Surviving mutants
+-----------------
+
+Sign-off's mutant check caught 29 of 30 mutants (19 of 20 control) at each level. The four
+survivors of ``link-011`` and ``top-011``, each argued and none proved:
+
+- ``sram_128x64.sv`` read enable of bank 5's macro stuck at 1 (partition, all): the extra reads
+  return data that nothing uses, also in the memory test. Listed at freeze.
+- ``timeout_sweep.sv`` reset of bank 2's sweep pointer taken out of the increment's condition
+  (partition, control; sign-off names it ``rst_n`` stuck at 1). The increment then wins over
+  the clear only in a cycle in which reset is low and the sweep reads. That can happen in the
+  first cycle of a reset, since ``ready`` comes from registers that reset sets one cycle later;
+  from the second cycle on the sweep is stopped and the pointer clears. A core reset lasts at
+  least 32 cycles by the specification, so the mutant differs only under a shorter reset. The
+  bench's ``test=timeout`` ran it with the mutant and passed (21 us of simulated time).
+- ``check_unit.sv`` bit 1 of ``oldest - chk_entry`` stuck at 0 (top, all), and ``table_bank.sv``
+  ``now - head >= 0`` turned into ``>= 1`` (top, control): as argued at freeze.

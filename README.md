@@ -116,8 +116,12 @@ Open: nothing is listed in [signoff/pending](signoff/pending).
 Weaknesses and notes:
 - In sign-off's bench runs, which its mutant check replays, only link 0's memory collars hold a
   stuck-at-1 cell, so a collar data bit stuck at 1 drawn in links 1 to 7 would survive there.
-  The own memory test on the final netlists plants one in all 88 macros. Three surviving
-  mutants rest on arguments, not proofs ([runs/005](runs/005_rtl_freeze.rst)).
+  The own memory test on the final netlists plants one in all 88 macros.
+- Four mutants survived sign-off's draws in `link-011` and `top-011`, and each rests on an
+  argument, not a proof: an SRAM read enable stuck at 1, a sweep pointer whose increment wins
+  over its clear in the first cycle of a reset (it differs only under a core reset shorter than
+  the specified 32 cycles), and two compares that are equal in every reachable state
+  ([runs/011](runs/011_centre_straps_and_outline.rst), [runs/005](runs/005_rtl_freeze.rst)).
 - Sign-off adds the specification's SRAM estimate (2.0 and 1.2 mW a macro) to the power that
   the macro models' Liberty views already give, so it counts 68.5 mW of SRAM power a partition
   where the specification takes 19.6 mW. The drop figures rest on that larger power, and on
