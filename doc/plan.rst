@@ -1238,6 +1238,12 @@ the macros have a typical view only. The M8 and M9 straps run under every bump,
 bumps are modelled as pad-area sources, and the strap widths are set in the
 power grid script from this budget.
 
+Sign-off draws a partition's current from its M6 supply pins along the
+partition's vertical centre line. The top's M7 straps therefore stand at an
+eighth of the partition pitch with one VDD and VSS pair centred on each
+partition, so that the current rises through V6 where it enters instead of
+running along the 0.288 um M6 pins.
+
 
 Clock tree and skew
 ===================
