@@ -150,17 +150,33 @@ After the run, the memory test gained a second run with a stuck-at-1 cell in all
 Surviving mutants
 -----------------
 
-Sign-off's mutant check caught 29 of 30 mutants (19 of 20 control) at each level. The four
-survivors of ``link-011`` and ``top-011``, each argued and none proved:
+Sign-off's mutant check caught 29 of 30 mutants (19 of 20 control) at each level. Four
+survived in ``link-011`` and ``top-011``. ``make prove-survivors`` builds each from the
+committed RTL and proves it against the original (26 s); ``make prove-survivors-selftest``
+applies a change that is not equivalent to each proof, and every one fails::
 
-- ``sram_128x64.sv`` read enable of bank 5's macro stuck at 1 (partition, all): the extra reads
-  return data that nothing uses, also in the memory test. Listed at freeze.
+   late             mutant  PASS   expected PASS  ok      12.0 s  1800 signals equal
+   pointer          mutant  PASS   expected PASS  ok       8.8 s  engine_0 (abc pdr) returned PASS
+   aged_both        mutant  PASS   expected PASS  ok       1.7 s  ... successful proof by k-induction.
+   pointer          broken  FAIL   expected FAIL  ok       4.1 s  ... step 2
+
+- ``check_unit.sv`` bit 1 of ``oldest - chk_entry`` stuck at 0 (top, all): proved equal, every
+  output and register of the check unit, with no assumption. The difference is read only by a
+  signed compare with 0.
+- ``table_bank.sv`` ``now - head >= 0`` turned into ``>= 1`` (top, control): proved by
+  k-induction at both places that use it, with the sweep's time base in the loop and the SRAM
+  wrapper cut out, from the first state after a clock edge, in which threshold and late time
+  come from one ``time_now``. Equal memory contents at that point are taken as given.
 - ``timeout_sweep.sv`` reset of bank 2's sweep pointer taken out of the increment's condition
   (partition, control; sign-off names it ``rst_n`` stuck at 1). The increment then wins over
-  the clear only in a cycle in which reset is low and the sweep reads. That can happen in the
-  first cycle of a reset, since ``ready`` comes from registers that reset sets one cycle later;
-  from the second cycle on the sweep is stopped and the pointer clears. A core reset lasts at
-  least 32 cycles by the specification, so the mutant differs only under a shorter reset. The
-  bench's ``test=timeout`` ran it with the mutant and passed (21 us of simulated time).
-- ``check_unit.sv`` bit 1 of ``oldest - chk_entry`` stuck at 0 (top, all), and ``table_bank.sv``
-  ``now - head >= 0`` turned into ``>= 1`` (top, control): as argued at freeze.
+  the clear in a cycle in which reset is low and the sweep reads, which only the first cycle of
+  a reset allows, since ``ready`` comes from registers that reset sets one cycle later. Proved
+  equal at every output from the third cycle on, with every reset held for two cycles or more
+  (the specification asks 32), except the sweep's row output in the second cycle of a reset,
+  when the sweep issues no read. Whether that row reaches the partition's outputs was not
+  checked. The bench's ``test=timeout`` ran with the mutant and passed (21 us of simulated
+  time).
+- ``sram_128x64.sv`` read enable of bank 5's macro stuck at 1 (partition, all): not proved. The
+  extra reads return data that nothing uses, also in the memory test, as argued at freeze.
+
+Sign-off's check still counts all four as survivors, and the proofs are not part of CI.

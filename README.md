@@ -81,6 +81,7 @@ targets:
 | `make model` | the Murphi models of the tag protocol and the table pipeline (needs the `rumur` package; outside CI) |
 | `make link-views` | the partition from RTL to GDS and its hand-off views (LEF, Liberty SS/TT/FF, netlist, SPEF, SDC) |
 | `make top-views` | the top to GDS on the partition's views, and its own hand-off views |
+| `make prove-survivors` | formal proofs that the surviving mutants equal the RTL (`prove-survivors-selftest`: each proof fails on a change that is not equivalent) |
 | `make signoff` | both levels from a clean checkout to GDS, both whole sign-off runs and the project's own checks (`SIGNOFF_JOBS=N` sets sign-off's parallel jobs, `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
 
 ## Tools
@@ -117,11 +118,15 @@ Weaknesses and notes:
 - In sign-off's bench runs, which its mutant check replays, only link 0's memory collars hold a
   stuck-at-1 cell, so a collar data bit stuck at 1 drawn in links 1 to 7 would survive there.
   The own memory test on the final netlists plants one in all 88 macros.
-- Four mutants survived sign-off's draws in `link-011` and `top-011`, and each rests on an
-  argument, not a proof: an SRAM read enable stuck at 1, a sweep pointer whose increment wins
-  over its clear in the first cycle of a reset (it differs only under a core reset shorter than
-  the specified 32 cycles), and two compares that are equal in every reachable state
-  ([runs/011](runs/011_centre_straps_and_outline.rst), [runs/005](runs/005_rtl_freeze.rst)).
+- Four mutants survived sign-off's draws in `link-011` and `top-011`. `make prove-survivors`
+  proves three of them equal to the RTL: the check unit's limit difference with bit 1 stuck at
+  0 (every output and register), the table bank's age compare turned from `>= 0` into `>= 1`
+  (by k-induction, from the first clock edge, with the SRAM wrapper cut), and the sweep
+  pointer whose increment wins over its clear (with every reset held two cycles or more,
+  except the sweep's row output in the second cycle of a reset, when the sweep reads
+  nothing). The fourth, an SRAM read enable stuck at 1, rests on an argument
+  ([runs/011](runs/011_centre_straps_and_outline.rst)). Sign-off still counts all four as
+  survivors. The proofs are not in CI.
 - Sign-off adds the specification's SRAM estimate (2.0 and 1.2 mW a macro) to the power that
   the macro models' Liberty views already give, so it counts 68.5 mW of SRAM power a partition
   where the specification takes 19.6 mW. The drop figures rest on that larger power, and on
