@@ -141,6 +141,7 @@ Weaknesses and notes:
 |---|---|
 | `rtl/` | SystemVerilog RTL: `link/` partition units, `top/` top units, `lib/` wrappers of kit cells, `models/` simulation models of the two SRAM macros |
 | `tb/`, `tests/cases/` | self-checking top-level testbench and its case files |
+| `tests/formal/` | proofs that the surviving mutants equal the RTL |
 | `model/` | Python reference model and case generator; `murphi/` protocol and pipeline models |
 | `constraints/` | SDC per level and mode (`func`, `shift`, `capture`, `mbist`) |
 | `flow/` | flow library and per-level setup, floorplan, grid, clock, ECO and view scripts |
