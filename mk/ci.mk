@@ -2,9 +2,9 @@
 CI_DIR := $(BUILD)/ci
 CI_JOBS ?= 12
 
-.PHONY: test test-function test-flow test-early ci-lock
+.PHONY: test test-function test-flow test-early test-formal ci-lock
 
-test: ci-lock test-function test-flow test-early
+test: ci-lock test-function test-flow test-early test-formal
 
 ci-lock:
 	signoff lock
@@ -26,3 +26,6 @@ test-early:
 	$(MAKE) link-checks link-views top-synth
 	signoff run signoff/mtr_link.toml --early $(BUILD)/mtr_link/place.def -j $(CI_JOBS) --out $(CI_DIR)/link-early
 	signoff run signoff/mtr_top.toml --early $(BUILD)/mtr_top/synth.v -j $(CI_JOBS) --out $(CI_DIR)/top-early
+
+# proofs that the surviving mutants equal the RTL, and that each proof fails on a real change
+test-formal: prove-survivors prove-survivors-selftest
