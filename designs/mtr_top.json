@@ -50,7 +50,7 @@
    "+test=registers",
    "+test=resets +verilator+rand+reset+2 +verilator+seed+11",
    "+test=tap",
-   "+test=mbist_fault +sram_fault_path=u_link3.*g_bank[5].u_bank +sram_fault_addr=77 +sram_fault_bit=9 +sram_stuck1_path=u_link0 +sram_stuck1_addr=21 +sram_stuck1_bit=40",
+   "+test=mbist_fault +sram_fault_path=u_link3.*g_bank[5].u_bank +sram_fault_addr=77 +sram_fault_bit=9 +sram_stuck1_path=u_link +sram_stuck1_addr=45 +sram_stuck1_bit=62",
    "+test=mbist_fault +sram_fault_path=u_macro +sram_fault_addr=50 +sram_fault_bit=17"
   ],
   "timescale": "1ns/1ps"
