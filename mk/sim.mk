@@ -4,10 +4,11 @@ SIM_PERIOD ?= +period_ns=1.25
 
 SIM_RTL := $(wildcard rtl/models/*.sv) $(wildcard rtl/lib/*.sv) $(wildcard rtl/link/*.sv) $(wildcard rtl/top/*.sv)
 SIM_KIT := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-SIM_TB := tb/mtr_tb_pkg.sv tb/mtr_tb.sv
+SIM_TB := tb/mtr_tb_pkg.sv tb/mtr_tb.sv tb/sram_pin_monitor.sv
 SIM_TOP := mtr_tb
 
-# one line per run, as the testbench takes them
+# one line per run, as the testbench takes them; test=scan_hold needs the macro pin
+# monitors, which are bound inside the design, so the designs' bench lists leave it out
 SIM_RUNS := \
 	+test=workload \
 	+test=latency \
@@ -19,6 +20,7 @@ SIM_RUNS := \
 	+test=registers \
 	+test=resets@+verilator+rand+reset+2@+verilator+seed+11 \
 	+test=tap \
+	+test=scan_hold \
 	+test=mbist_fault@+sram_fault_path=u_link3.*g_bank[5].u_bank@+sram_fault_addr=77@+sram_fault_bit=9@+sram_stuck1_path=u_link@+sram_stuck1_addr=45@+sram_stuck1_bit=62 \
 	+test=mbist_fault@+sram_fault_path=u_macro@+sram_fault_addr=50@+sram_fault_bit=17
 
