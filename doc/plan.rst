@@ -1365,12 +1365,22 @@ request.
        with traffic and records queued, and runs stopped by ``trst_n`` and by
        Test-Logic-Reset
    * - ``test=mbist_fault``
-     - a stuck-at-0 cell planted in one macro (``+sram_fault_path``,
-       ``+sram_fault_addr``, ``+sram_fault_bit``) reported in exactly that
-       macro's result, with the pass bit at 0; in one run also a stuck-at-1
-       cell in every macro of link 0 (``+sram_stuck1_path``,
-       ``+sram_stuck1_addr``, ``+sram_stuck1_bit``), each reported with the
-       first failing address that the march order gives
+     - stuck-at-0 and stuck-at-1 cells planted in the macros whose instance
+       path matches ``+sram_fault_path`` and ``+sram_stuck1_path`` (one
+       ``*`` stands for any text), at the word and bit the plusargs give;
+       every macro's pass bit and first failing address must follow the
+       march order, and every other macro must pass. The designs run it twice:
+       a stuck-at-1 cell in all 88 macros with a stuck-at-0 cell in link 3's
+       bank 5, which the stuck-at-1 cell hides, and a stuck-at-0 cell in all
+       88 macros
+   * - ``test=scan_hold``
+     - traffic with the sweep reporting timeouts, then ``test_mode`` and
+       ``scan_en`` at 1 for 48 core cycles with traffic still arriving. A
+       monitor bound to each macro model counts read and write enables at the
+       macro pins, and the run fails unless exactly 88 monitors are attached,
+       every macro saw enables before the window and none inside it. A reset
+       and the default values follow. Sign-off's bench may not reach inside
+       the design, so this run is in ``make sim`` and CI only
 
 ``make sim4`` repeats ``test=resets`` in the four-state simulator and fails if
 any control output is unknown after the reset.

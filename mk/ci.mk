@@ -4,12 +4,13 @@ CI_JOBS ?= 12
 
 .PHONY: test test-function test-flow test-early test-formal ci-lock
 
-test: ci-lock test-function test-flow test-early test-formal
+test: ci-lock test-function sim test-flow test-early test-formal
 
 ci-lock:
 	signoff lock
 
-# bench, design rules, coverage and mutants at both levels; the partition is tested where it stands in the top
+# bench, design rules, coverage and mutants at both levels; the partition is tested where it stands in the top.
+# make sim adds the run that checks the macros' enables in scan shift, which sign-off's bench cannot hold
 test-function:
 	signoff run signoff/mtr_link.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_DIR)/link-function
 	signoff run signoff/mtr_top.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_DIR)/top-function
