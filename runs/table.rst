@@ -189,3 +189,7 @@ router's markers at the end of detailed routing, and area the flow's design area
 Run 011's whole run ``top-011`` ended in SIGNOFF PASS with 28 checks passed: drop 1.75% VDD
 and 1.69% VSS, top clock skew 28.3 ps, clock-pin slew 41.5 ps, 593.9 mW, 25,306 placed cells
 (record 011).
+
+Run 012 changed only the testbench and rebuilt both levels from a clean checkout of 1d551a2: the
+layouts and every recorded sign-off figure equal run 011's, and ``link-012`` and ``top-012``
+ended in SIGNOFF PASS (record 012).
