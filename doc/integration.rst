@@ -220,9 +220,12 @@ Scan
 ----
 
 Scan uses ``test_mode`` at 1, with ``scan_en`` at 1 to shift and 0 to
-capture, and ``core_clk`` and ``cfg_clk`` at 100 MHz from one source. The SRAMs
-keep their contents while shifting, and the TCK domain is not on the chains,
-so the TAP can be used between scan loads. Chain *c* of partition *L* is bit
+capture, and ``core_clk`` and ``cfg_clk`` at 100 MHz from one source. While
+shifting, every SRAM's read and write enables are held at 0, so the macros keep
+their contents and their outputs keep the word of their last read; in capture
+the macros read and write as in functional mode. The testbench run
+``test=scan_hold`` checks the hold at the pins of all 88 macros. The TCK domain
+is not on the chains, so the TAP can be used between scan loads. Chain *c* of partition *L* is bit
 16 *L* + *c* of ``link_scan_in`` and ``link_scan_out``.
 
 .. list-table::
