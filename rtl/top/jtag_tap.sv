@@ -6,6 +6,12 @@ module jtag_tap #(
   input  logic         tms,
   input  logic         tdi,
   output logic         tdo,
+  output logic         tdo_en,
+  output logic         bsr_capture,
+  output logic         bsr_shift,
+  output logic         bsr_update,
+  output logic         bsr_extest,
+  input  logic         bsr_tdo,
   output logic         mbist_run,
   output logic         hold_links,
   input  logic         mbist_done,
@@ -32,7 +38,9 @@ module jtag_tap #(
     RESET      = 4'hF
   } tap_state_t;
 
+  localparam logic [3:0] EXTEST = 4'h0;
   localparam logic [3:0] IDCODE = 4'h1;
+  localparam logic [3:0] SAMPLE_PRELOAD = 4'h2;
   localparam logic [3:0] MBIST_CTRL = 4'h8;
   localparam logic [3:0] MBIST_RESULT = 4'h9;
   localparam logic [3:0] SCAN_CTRL = 4'hA;
@@ -84,13 +92,19 @@ module jtag_tap #(
     end
   end
 
-  always_ff @(posedge tck or negedge trst_n) begin
+  // The current instruction and the update stages below change on the falling edge, so
+  // five tms-high clocks and the falling edge after them clear every one even if tck then
+  // stops. bsr_extest has a stage of its own, so that it never glitches on an IR update.
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       instruction <= IDCODE;
+      bsr_extest <= 1'b0;
     end else if (state == RESET) begin
       instruction <= IDCODE;
+      bsr_extest <= 1'b0;
     end else if (state == UPDATE_IR) begin
       instruction <= ir_shift;
+      bsr_extest <= ir_shift == EXTEST;
     end
   end
 
@@ -98,6 +112,7 @@ module jtag_tap #(
   logic select_ctrl;
   logic select_result;
   logic select_scan;
+  logic select_boundary;
   logic capture_dr;
   logic shift_dr;
 
@@ -105,6 +120,7 @@ module jtag_tap #(
   assign select_ctrl = instruction == MBIST_CTRL;
   assign select_result = instruction == MBIST_RESULT;
   assign select_scan = instruction == SCAN_CTRL;
+  assign select_boundary = instruction == EXTEST || instruction == SAMPLE_PRELOAD;
   assign capture_dr = state == CAPTURE_DR;
   assign shift_dr = state == SHIFT_DR;
 
@@ -117,6 +133,29 @@ module jtag_tap #(
     .d     (mbist_done),
     .q     (done_sync)
   );
+
+  // pad ring boundary register controls
+  // The pad ring acts on its own tck copy, on the rising edge for capture and shift and on
+  // the falling edge for update. Each control is steady half a period on either side of the
+  // edge that uses it, so the two tck copies may differ by several nanoseconds.
+  always_ff @(negedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      bsr_capture <= 1'b0;
+      bsr_shift <= 1'b0;
+    end else begin
+      bsr_capture <= capture_dr && select_boundary;
+      bsr_shift <= shift_dr && select_boundary;
+    end
+  end
+
+  // registered beside the state, so that it never glitches while the state bits change
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      bsr_update <= 1'b0;
+    end else begin
+      bsr_update <= next_state == UPDATE_DR && select_boundary;
+    end
+  end
 
   // short data registers; every code without a register of its own selects bypass
   logic        bypass_bit;
@@ -178,7 +217,7 @@ module jtag_tap #(
   end
 
   // update
-  always_ff @(posedge tck or negedge trst_n) begin
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       mbist_run <= 1'b0;
       hold_links <= 1'b0;
@@ -195,7 +234,7 @@ module jtag_tap #(
     end
   end
 
-  // tdo on the falling edge, low outside the shift states
+  // tdo and its pad enable on the falling edge, low outside the shift states
   logic dr_out;
 
   always_comb begin
@@ -207,6 +246,8 @@ module jtag_tap #(
       dr_out = result_reg[0];
     end else if (select_scan) begin
       dr_out = scan_bit;
+    end else if (select_boundary) begin
+      dr_out = bsr_tdo;
     end else begin
       dr_out = bypass_bit;
     end
@@ -215,12 +256,16 @@ module jtag_tap #(
   always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       tdo <= 1'b0;
+      tdo_en <= 1'b0;
     end else if (state == SHIFT_IR) begin
       tdo <= ir_shift[0];
+      tdo_en <= 1'b1;
     end else if (shift_dr) begin
       tdo <= dr_out;
+      tdo_en <= 1'b1;
     end else begin
       tdo <= 1'b0;
+      tdo_en <= 1'b0;
     end
   end
 
