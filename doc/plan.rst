@@ -136,10 +136,11 @@ scan chains so that the TAP stays in control of test.
        three ``core_clk`` cycles for the core side to see it, and three
        ``cfg_clk`` cycles for the acknowledge to return.
    * - ``trst_n``
-     - 20 ns (one ``tck`` period)
+     - 20 ns (one ``tck`` period), and low from power-up
      - The TAP flip-flops clear asynchronously. ``tms`` must be 1 while
        ``trst_n`` rises, so that the controller stays in Test-Logic-Reset
-       whichever ``tck`` edge sees the release.
+       whichever ``tck`` edge sees the release. The TAP has no power-on
+       reset, so ``trst_n`` must be held low while the supplies come up.
 
 A reset of one domain alone has these effects.
 
@@ -163,8 +164,17 @@ A reset of one domain alone has these effects.
 ``trst_n``
    The TAP goes to Test-Logic-Reset with ``IDCODE`` selected. The MBIST run
    bit and ``hold_links`` clear, so a running MBIST run stops and the clear
-   pass follows, and held links take messages again. Results of a finished
-   run stay readable.
+   pass follows, and held links take messages again. ``tdo``, ``tdo_en`` and
+   every ``bsr_`` output go to 0, so the pad ring's pins return to their
+   functional drive. Results of a finished run stay readable.
+
+Power-up
+   The TAP flip-flops power up at random, and with ``EXTEST`` current the
+   pad ring would drive the chip's pins from its update stage until ``tck``
+   runs. The chip must therefore hold ``trst_n`` low while its supplies come
+   up, for example with a pull-down or from its power-on reset. With
+   ``trst_n`` low, no TAP output is unknown or active, whatever state the
+   flip-flops started in.
 
 Ready time
 ----------
@@ -721,10 +731,12 @@ the interface description, section Registers.
 TAP
 ===
 
-The TAP follows IEEE 1149.1 with ``trst_n`` and the 16-state controller. The
-instruction register has 4 bits, loads 0001 in Capture-IR and holds
-``IDCODE`` after reset. ``tdo`` changes on the falling edge of ``tck``. There
-is no boundary register, because the chip's pad ring owns it.
+The TAP follows IEEE 1149.1 with ``trst_n`` and the 16-state controller. It is
+the chip's only TAP. The instruction register has 4 bits, loads 0001 in
+Capture-IR and holds ``IDCODE`` after reset. ``tms`` and ``tdi`` are sampled
+on the rising edge of ``tck``, and ``tdo`` changes on the falling edge. The
+chip's pad ring holds the boundary register, and the TAP selects it and drives
+its controls through the ``bsr_`` ports.
 
 .. list-table::
    :header-rows: 1
@@ -734,10 +746,19 @@ is no boundary register, because the chip's pad ring owns it.
      - instruction
      - DR bits
      - use
+   * - 0x0
+     - ``EXTEST``
+     - pad ring
+     - the pad ring's boundary register; the pad ring drives its pins from
+       its update stage
    * - 0x1
      - ``IDCODE``
      - 32
      - 0x14D54001
+   * - 0x2
+     - ``SAMPLE/PRELOAD``
+     - pad ring
+     - the pad ring's boundary register; the pins keep their functional drive
    * - 0x8
      - ``MBIST_CTRL``
      - 2
@@ -763,6 +784,69 @@ The IDCODE is ``{version 0x1, part 0x4D54, manufacturer, 1}``. The
 manufacturer field is the ``MANUFACTURER`` parameter of the TAP module
 (``jtag_tap``). ``mtr_top`` itself has no parameters, and the field stays
 0x000 until chip integration names its code for a build.
+
+Update stages
+-------------
+
+The controller's state register changes on the rising edge of ``tck``. The
+current instruction, the ``bsr_extest`` stage and the update stages of the
+private registers (the MBIST run bit and ``hold_links``) change on the falling
+edge, as the standard specifies. They load at the falling edge in Update-IR or
+Update-DR and return to their reset values at the falling edge in
+Test-Logic-Reset. Five rising edges with ``tms`` at 1 followed by one falling
+edge therefore leave ``IDCODE`` selected and the run bit, ``hold_links`` and
+every ``bsr_`` output at 0, from any state, even if ``tck`` then stops low. An
+instruction scan of zeros that leaves through Update-IR loads ``EXTEST`` at
+that falling edge, and the reset clears it again. ``trst_n`` clears all of
+them at once.
+
+Boundary register controls
+--------------------------
+
+The pad ring clocks its boundary register with its own copy of ``tck``. Its
+capture and shift stages act on a rising edge and its update stage on the
+falling edge in Update-DR. Every control is steady for half a period on each
+side of the edge that uses it, so the two copies of ``tck`` may differ by up
+to 5 ns (see Boundary register budgets).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 64
+
+   * - port
+     - launched by
+     - value
+   * - ``bsr_capture``
+     - falling edge
+     - 1 from the falling edge in Capture-DR to the falling edge in the next
+       state, with ``EXTEST`` or ``SAMPLE/PRELOAD`` current. It spans the
+       rising edge that leaves Capture-DR, on which the pad ring captures.
+   * - ``bsr_shift``
+     - falling edge
+     - 1 from the falling edge in each Shift-DR state to the falling edge in
+       the next state, with either instruction current. It spans every rising
+       edge that leaves Shift-DR, on which the pad ring shifts.
+   * - ``bsr_update``
+     - rising edge
+     - 1 for the whole Update-DR state, with either instruction current. It
+       spans the falling edge in Update-DR, on which the pad ring updates.
+   * - ``bsr_extest``
+     - falling edge
+     - 1 while ``EXTEST`` is the current instruction
+   * - ``bsr_tdo``
+     - pad ring's rising edge
+     - serial output of the boundary register, taken by the falling-edge
+       stage of ``tdo`` in Shift-DR with either instruction current
+   * - ``tdo_en``
+     - falling edge
+     - 1 from the falling edge in Shift-IR or Shift-DR to the falling edge
+       in Exit1, with ``tdo`` from the same stage. The pad tristates ``tdo``
+       when it is 0.
+
+In Shift-DR with either boundary instruction current, ``tdo`` shows exactly
+the boundary register's bits, first the one captured nearest ``bsr_tdo``, and
+the TAP adds no bit of its own. The bypass bit, ``IDCODE`` and the private
+registers are not disturbed.
 
 
 Memory BIST
@@ -1199,6 +1283,51 @@ minimum is 0, so hold is checked against a change at the clock edge.
      - each leaves a partition register for a top register, and the longest
        crossing of the L (link 7 to the hub) is about 330 um
 
+
+Boundary register budgets
+-------------------------
+
+The ports to the pad ring's boundary register run on ``tck`` at 20 ns in
+every mode, and each path between the block and the pad ring has half a
+period, 10 ns. The pad ring's ``tck`` may lead or lag the block's by up to
+5 ns, and its own wire, clock to output and setup take up to 1 ns. The block
+keeps 4 ns of each half period, which is far more than its flip-flop and
+output buffer need, so the skew between the two copies of ``tck`` is the
+figure that the pad ring must hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 54
+
+   * - ports
+     - budget
+     - origin
+   * - ``bsr_capture``, ``bsr_shift``, ``bsr_extest``
+     - output, max 6 ns, min -5 ns, against the rising edge
+     - launched at the falling edge and used at the pad ring's next rising
+       edge. The maximum is 1 ns of wire and setup and 5 ns of a leading pad
+       ring clock, which leaves 4 ns of the half period inside. The negative
+       minimum is a pad ring clock lagging by 5 ns, whose rising edge still
+       sees the old value, because the next change comes at the falling edge
+       10 ns after the block's rising edge.
+   * - ``bsr_update``
+     - output, max 6 ns, min -5 ns, against the falling edge
+     - launched at the rising edge and used at the pad ring's falling edge in
+       Update-DR, the same half period turned round.
+   * - ``bsr_tdo``
+     - input, max 6 ns, min -5 ns, against the rising edge
+     - launched at the pad ring's rising edge, lagging by up to 5 ns with
+       1 ns of clock to output and wire, and taken at the block's falling
+       edge, which leaves 4 ns inside. A leading pad ring clock only adds
+       hold margin.
+   * - ``tdo_en``
+     - output, max 7 ns, min 0
+     - the same as ``tdo``, because both leave the falling-edge stage for the
+       same pad, and the board samples ``tdo`` on the next rising edge.
+
+The budgets stand in the top's sign-off configuration for every mode, and
+the testbench runs the bench's boundary register on a ``tck`` 5 ns late and
+5 ns early.
 
 Power and drop
 ==============
