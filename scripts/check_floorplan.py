@@ -484,7 +484,8 @@ def pin_groups(level):
         ("record stream", r"(rec_valid|rec_ready|rec_data\[\d+\])", {"notch"}, 130),
         ("register port", r"(reg_req|reg_we|reg_ack|reg_addr\[\d+\]|reg_wdata\[\d+\]|reg_rdata\[\d+\])", {"notch"}, 83),
         ("clocks and resets", r"(core_clk|cfg_clk|core_rst_n|cfg_rst_n)", {"notch"}, 4),
-        ("tap", r"(tck|tms|tdi|tdo|trst_n)", {"west"}, 5),
+        ("tap and boundary register", r"(tck|tms|tdi|tdo|tdo_en|trst_n|bsr_capture|bsr_shift|bsr_update|bsr_extest|bsr_tdo)",
+         {"west"}, 11),
         ("scan", r"(scan_en|test_mode|scan_in\[\d+\]|scan_out\[\d+\])", {"north", "east"}, 18),
         ("link scan", r"link_scan_(in|out)\[\d+\]", {"beside"}, 256),
     ]

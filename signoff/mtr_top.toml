@@ -64,6 +64,22 @@ name = ["scan_out*", "link_scan_out*"]
 modes = ["shift", "capture"]
 output_ns = [0.0, 2.0]
 
+# tdo's pad enable with tdo, and the pad ring's boundary register controls, in every mode
+[[timing.port]]
+name = ["tdo_en"]
+modes = ["func", "mbist", "shift", "capture"]
+output_ns = [0.0, 7.0]
+
+[[timing.port]]
+name = ["bsr_capture", "bsr_shift", "bsr_update", "bsr_extest"]
+modes = ["func", "mbist", "shift", "capture"]
+output_ns = [-5.0, 6.0]
+
+[[timing.port]]
+name = ["bsr_tdo"]
+modes = ["func", "mbist", "shift", "capture"]
+input_ns = [-5.0, 6.0]
+
 # clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"

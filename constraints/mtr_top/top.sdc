@@ -45,8 +45,21 @@ set_output_delay {*}$cfg_side -min 0 $register_outputs
 set tck_side [at_mean_arrival tck]
 set_input_delay {*}$tck_side -max 8000 [get_ports {tdi tms}]
 set_input_delay {*}$tck_side -min 0 [get_ports {tdi tms}]
-set_output_delay {*}$tck_side -max 7000 [get_ports tdo]
-set_output_delay {*}$tck_side -min 0 [get_ports tdo]
+set_output_delay {*}$tck_side -max 7000 [get_ports {tdo tdo_en}]
+set_output_delay {*}$tck_side -min 0 [get_ports {tdo tdo_en}]
+
+# pad ring boundary register on its own tck copy, which may lead or lag this one by 5 ns
+# Capture, shift and the test select leave falling-edge flops for the pad ring's next rising
+# edge, the update leaves a rising-edge flop for its falling edge, and bsr_tdo is taken on
+# the falling edge. Each path has half a period, of which the pad ring keeps 6 ns and the
+# negative minimum is the lagging copy's hold.
+set boundary_controls [get_ports {bsr_capture bsr_shift bsr_extest}]
+set_output_delay {*}$tck_side -max 6000 $boundary_controls
+set_output_delay {*}$tck_side -min -5000 $boundary_controls
+set_output_delay {*}$tck_side -clock_fall -max 6000 [get_ports bsr_update]
+set_output_delay {*}$tck_side -clock_fall -min -5000 [get_ports bsr_update]
+set_input_delay {*}$tck_side -max 6000 [get_ports bsr_tdo]
+set_input_delay {*}$tck_side -min -5000 [get_ports bsr_tdo]
 
 # The TAP resets asynchronously on trst_n in every mode. Its release is bounded instead of
 # timed against tck: tms is held high while trst_n rises, so the controller stays in

@@ -72,8 +72,9 @@ foreach link {0 1 2 3 4 5 6 7} {
     set_io_pin_constraint -pin_names $chains -region $edge:$west-$east
 }
 
-# tap on the west edge, level with the spine
-set_io_pin_constraint -pin_names {tck tms tdi tdo trst_n} -region left:$south_top-$north_bottom
+# tap and the pad ring's boundary register controls on the west edge, level with the spine
+set_io_pin_constraint -pin_names {tck tms tdi tdo tdo_en trst_n bsr_capture bsr_shift bsr_update \
+    bsr_extest bsr_tdo} -region left:$south_top-$north_bottom
 
 # top scan chains on the north edge above the hub
 lassign [span 3] - - hub_west -
