@@ -211,3 +211,18 @@ link-image-routed: $(LINK_BUILD)/final.def
 # constraints and taps of the placed partition against its sign-off limits
 link-early: $(LINK_BUILD)/checks.ok
 	signoff run signoff/mtr_link.toml --early $(LINK_BUILD)/place.def
+
+# The partition's stage keys against those of the build that was signed off in run 012.
+# Each key holds the sums of a stage's inputs, so equal keys mean the same RTL, scripts,
+# settings and upstream databases. link-keys-record writes the list from a finished build.
+LINK_KEYS_RECORD := runs/mtr_link_stage_keys.txt
+
+.PHONY: link-keys-record check-link-keys
+link-keys-record:
+	cd $(LINK_BUILD) && sha256sum *.key > $(CURDIR)/$(LINK_KEYS_RECORD)
+
+check-link-keys:
+	@[ "$$(cd $(LINK_BUILD) && ls *.key | wc -l)" = "$$(wc -l < $(LINK_KEYS_RECORD))" ] \
+		|| { echo "the partition's build has other stages than the signed-off one"; exit 1; }
+	cd $(LINK_BUILD) && sha256sum --check --strict --quiet $(CURDIR)/$(LINK_KEYS_RECORD)
+	@echo "partition stage keys equal those of the signed-off build"

@@ -16,7 +16,8 @@ SIGNOFF_STEPS := \
 	"$(MAKE) sim4" \
 	"$(MAKE) check-targets" \
 	"$(MAKE) check-floorplan-link CHECK_FLOORPLAN='python3 scripts/check_floorplan.py --before-stitch'" \
-	"$(MAKE) check-floorplan-top"
+	"$(MAKE) check-floorplan-top" \
+	"$(MAKE) check-link-keys"
 
 .PHONY: signoff layouts
 
