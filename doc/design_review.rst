@@ -196,3 +196,77 @@ design as built handles the case. Results are kept in the run records.
      - Handled. A high-word read before any low-word read of its lane
        returns an unreset register.
      - ``test=workload``
+
+The change for boundary scan through the pad ring was read against the
+requirements, the plan and the TAP as built. R18 and R19 come from the landed
+design, and R20 to R23 from working tester sequences, resets and ``tck`` skew
+through the change cycle by cycle. R20 is a bug of the TAP as first built.
+
+.. list-table:: Findings on the boundary-scan change
+   :header-rows: 1
+   :widths: 5 8 32 33 22
+
+   * - no.
+     - severity
+     - failing case
+     - resolution
+     - covered by
+   * - R18
+     - high
+     - A board tester loads ``SAMPLE/PRELOAD`` or ``EXTEST``. Every code but
+       the block's own selected ``BYPASS``, so one bit shifted, the pad ring's
+       boundary register never captured or updated, and the chip failed the
+       instructions that IEEE 1149.1 makes mandatory.
+     - ``EXTEST`` (0x0) and ``SAMPLE/PRELOAD`` (0x2) select the pad ring's
+       register through ``bsr_capture``, ``bsr_shift``, ``bsr_update``,
+       ``bsr_extest`` and ``bsr_tdo``.
+     - ``test=tap`` with the bench's boundary register: capture and
+       shift-out, preload, ``EXTEST`` update on the falling edge in
+       Update-DR, exact bit counts at ``tdo``
+   * - R19
+     - medium
+     - Two devices share one TDO net. The block drove ``tdo`` to 0 outside
+       the shift states and had no enable, so it fought the other device.
+     - ``tdo_en`` leaves the falling-edge stage with ``tdo``, 1 in Shift-IR
+       and Shift-DR only.
+     - ``test=tap``, ``tdo_en`` in each of the 16 states
+   * - R20
+     - high
+     - ``EXTEST`` current in Shift-DR, then five rising edges with ``tms``
+       at 1 and ``tck`` stopped. The instruction, ``hold_links`` and the run
+       bit cleared only on the rising edge after Test-Logic-Reset was
+       reached, so the pins stayed under test control and every link kept
+       dropping messages.
+     - The current instruction and the private update stages change on the
+       falling edge. They load in Update-IR or Update-DR and reset in
+       Test-Logic-Reset.
+     - ``test=tap`` from Shift-DR and from Shift-IR with zeros shifted, then
+       ``tck`` stopped low; ``make sim-tap-variants`` shows the run failing
+       on the TAP as first built
+   * - R21
+     - high
+     - A board without a tester pulls ``trst_n`` and ``tms`` high. The TAP
+       flip-flops power up at random, ``EXTEST`` is possible, and the pins
+       are driven from a random update stage until ``tck`` runs.
+     - The chip holds ``trst_n`` low while its supplies come up, as the
+       specification (Resets) and the integration notes (Resets) say.
+     - ``make sim4``: four-state run from an unknown TAP state; after
+       ``trst_n`` has been low no TAP output is unknown or active
+   * - R22
+     - medium
+     - ``bsr_capture`` and ``bsr_shift`` decoded from the rising-edge state
+       register are used by the pad ring on the same rising edge. A boundary
+       cell whose ``tck`` arrives late sees capture already 0 and shift 1.
+     - Both leave falling-edge flip-flops, so each is steady half a period
+       on either side of the rising edge that uses it. The budgets allow the
+       pad ring's ``tck`` 5 ns early or late.
+     - sign-off timing of the new ports in every mode at SS and FF;
+       ``test=tap`` with the bench's boundary register clocked 5 ns late and
+       5 ns early; ``make sim-tap-variants`` shows it failing with the
+       controls decoded from the rising-edge state
+   * - R23
+     - low
+     - The plan said the instruction changes on the falling edge in
+       Update-IR, and as built it changed on the rising edge that leaves it.
+     - Merged with R20.
+     - ``test=tap`` checks ``bsr_extest`` at the falling edge in Update-IR

@@ -67,6 +67,13 @@ Test-Logic-Reset whichever ``tck`` edge sees the release. The timing
 constraints assume this and do not time the release against ``tck``. The pad
 ring's pull-up on ``tms`` gives it when no tester drives the pin.
 
+The TAP has no power-on reset. Its flip-flops power up at random, and with
+``EXTEST`` current the pad ring would drive the chip's pins from its update
+stage until ``tck`` runs. The chip must hold ``trst_n`` low while its supplies
+come up, with a pull-down on the pin or from the chip's power-on reset, and
+release it only with ``tms`` at 1. A board without a tester then keeps the TAP
+in Test-Logic-Reset and the pins in their functional drive.
+
 The register port runs on for two ``cfg_clk`` cycles after ``cfg_rst_n`` falls
 at the pin, because the reset passes a synchronizer. An access in flight can
 still be acknowledged in that time. From the third cycle ``reg_ack`` is 0 and
@@ -100,7 +107,9 @@ Pins and port budgets
      - notch, west side (the hub's east edge)
    * - ``reg_*``, ``core_clk``, ``cfg_clk``, ``core_rst_n``, ``cfg_rst_n``
      - notch, south side, near the inner corner
-   * - ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``
+   * - ``tck``, ``tms``, ``tdi``, ``tdo``, ``tdo_en``, ``trst_n``,
+       ``bsr_capture``, ``bsr_shift``, ``bsr_update``, ``bsr_extest``,
+       ``bsr_tdo``
      - west
    * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
      - north, above the hub
@@ -132,9 +141,18 @@ of 0. Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output drives
    * - ``tdi``, ``tms``
      - ``tck``
      - input 8 ns
-   * - ``tdo``
+   * - ``tdo``, ``tdo_en``
      - ``tck``
      - output 7 ns, counted from the rising edge
+   * - ``bsr_capture``, ``bsr_shift``, ``bsr_extest``
+     - ``tck``
+     - output 6 ns, counted from the rising edge, minimum -5 ns
+   * - ``bsr_update``
+     - ``tck``
+     - output 6 ns, counted from the falling edge, minimum -5 ns
+   * - ``bsr_tdo``
+     - ``tck``
+     - input 6 ns, counted from the rising edge, minimum -5 ns
 
 Setup uncertainty is 35 ps and hold uncertainty 8 ps on every clock, with 5%
 OCV, at SS (0.63 V, 100 C) for setup and hold and at FF for hold. The unread
@@ -313,15 +331,54 @@ that lacks a chain. ``make check-scan-link`` and ``make check-scan-top`` hold
 the stitched layouts to the chain rules and compare the chain lists with them.
 
 
+Pad ring
+========
+
+The block holds the chip's only TAP, and the pad ring holds the boundary
+register. ``EXTEST`` (0x0) and ``SAMPLE/PRELOAD`` (0x2) place that register
+between the chip's ``tdi`` and ``tdo``, and the TAP drives it through the
+``bsr_`` ports. The pad ring connects them as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - block port
+     - pad ring
+   * - ``tdi``
+     - the chip's ``tdi`` pin, also the serial input of the boundary
+       register's first cell
+   * - ``bsr_tdo``
+     - the serial output of the boundary register's last cell
+   * - ``bsr_capture``, ``bsr_shift``
+     - enables of the shift stages, which act on the rising edge of the pad
+       ring's ``tck``
+   * - ``bsr_update``
+     - enable of the update stages, which act on the falling edge
+   * - ``bsr_extest``
+     - the select of every output and enable mux between the core and the
+       update stage
+   * - ``tdo``, ``tdo_en``
+     - the ``tdo`` pad's data and output enable
+
+The pad ring may clock its boundary register with its own copy of ``tck``,
+which may lead or lag the block's ``tck`` pin by up to 5 ns. The block's
+budgets for these ports leave the pad ring 1 ns of its own wire, clock to
+output and setup within that skew, as the specification derives in the
+section Boundary register budgets. Within the block the instruction and every
+update stage change on the falling edge, so five ``tck`` cycles with ``tms``
+at 1 return the pins to their functional drive even if ``tck`` stops after
+them.
+
+
 What the chip owns
 ==================
 
-* The boundary register and the instructions that use it (EXTEST,
-  SAMPLE/PRELOAD). This block selects ``BYPASS`` for every instruction code it
-  does not use, those codes included.
-* The output enable of ``tdo``. The block drives ``tdo`` to 0 outside
-  Shift-IR and Shift-DR and has no enable output.
-* Pull-ups on ``tms``, ``tdi`` and ``trst_n``, and the pads themselves.
+* The boundary register in the pad ring, clocked and connected as described
+  in the section Pad ring below.
+* The ``tdo`` pad, tristated while ``tdo_en`` is 0.
+* Pull-ups on ``tms`` and ``tdi``, the pull-down or power-on hold of
+  ``trst_n``, and the pads themselves.
 * The IDCODE manufacturer code, which is 0x000 until the chip names its own.
 * Clock sources and their phase relation in the scan modes, and reset timing
   at the pads.

@@ -109,11 +109,42 @@ Top ports
      - 1
      - ``tck`` falling
      - data out, 0 outside Shift-IR and Shift-DR
+   * - ``tdo_en``
+     - out
+     - 1
+     - ``tck`` falling
+     - output enable of the ``tdo`` pad, 1 in Shift-IR and Shift-DR
    * - ``trst_n``
      - in
      - 1
      - asynchronous
-     - TAP reset, active low
+     - TAP reset, active low; held low while the supplies come up
+   * - ``bsr_capture``
+     - out
+     - 1
+     - ``tck`` falling
+     - boundary register capture, for the pad ring's next rising edge
+   * - ``bsr_shift``
+     - out
+     - 1
+     - ``tck`` falling
+     - boundary register shift, for the pad ring's next rising edge
+   * - ``bsr_update``
+     - out
+     - 1
+     - ``tck`` rising
+     - boundary register update, for the pad ring's falling edge
+   * - ``bsr_extest``
+     - out
+     - 1
+     - ``tck`` falling
+     - ``EXTEST`` current: the pad ring drives the pins from its update
+       stage
+   * - ``bsr_tdo``
+     - in
+     - 1
+     - ``tck`` falling
+     - serial output of the boundary register
    * - ``core_clk``, ``cfg_clk``
      - in
      - 1 each
@@ -381,13 +412,15 @@ TAP
 ===
 
 The controller follows IEEE 1149.1 with its 16 states. ``tms`` and ``tdi``
-are sampled on the rising edge of ``tck``, and ``tdo`` changes on the falling
-edge. Registers shift least significant bit first, from ``tdi`` towards
-``tdo``. The instruction register has 4 bits, loads 0001 in Capture-IR and
-takes the new instruction in Update-IR. ``trst_n`` low, or five rising
-``tck`` edges with ``tms`` at 1, put the controller in Test-Logic-Reset with
-``IDCODE`` selected. The instruction codes are given in the specification,
-section TAP.
+are sampled on the rising edge of ``tck``, and ``tdo`` and ``tdo_en`` change
+on the falling edge. Registers shift least significant bit first, from
+``tdi`` towards ``tdo``. The instruction register has 4 bits, loads 0001 in
+Capture-IR and takes the new instruction at the falling edge in Update-IR.
+``trst_n`` low, or five rising ``tck`` edges with ``tms`` at 1 and the
+falling edge after them, put the controller in Test-Logic-Reset with
+``IDCODE`` selected, the run bit and ``hold_links`` at 0 and every ``bsr_``
+output at 0. The instruction codes are given in the specification, section
+TAP.
 
 .. list-table::
    :header-rows: 1
@@ -417,6 +450,10 @@ section TAP.
      - 1
      - ``hold_links``
      - bit 0 becomes ``hold_links``
+   * - boundary (``EXTEST``, ``SAMPLE/PRELOAD``)
+     - pad ring
+     - the pad ring captures on the rising edge that leaves Capture-DR
+     - the pad ring updates on the falling edge in Update-DR
 
 A change of the run bit from 0 to 1 starts an MBIST run, and a change from 1
 to 0 stops a run in progress. A finished run leaves done set until the next
@@ -425,10 +462,44 @@ layout is given in the specification, section Memory BIST. A run takes about
 2,010 core cycles, which is 126 ``tck`` cycles at 20 ns, and the partitions
 take messages again 128 core cycles after it ends.
 
-``hold_links`` reaches the partitions within 5 core cycles of the ``tck``
-edge that leaves Update-DR. From then on every arriving message is dropped
+``hold_links`` reaches the partitions within 5 core cycles of the falling
+``tck`` edge in Update-DR. From then on every arriving message is dropped
 and counted, and messages accepted earlier complete. Test-Logic-Reset clears
 the run bit and ``hold_links``.
+
+Boundary register
+-----------------
+
+The pad ring's boundary register sits between ``bsr_tdo`` and ``tdi`` in
+Shift-DR while ``EXTEST`` or ``SAMPLE/PRELOAD`` is current, and ``tdo`` then
+shows its bits and no bit of the TAP's own. The pad ring must act as follows,
+on its own copy of ``tck``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - control
+     - pad ring
+   * - ``bsr_capture``
+     - On a rising edge with ``bsr_capture`` at 1, every cell loads its pin
+       or core value into its shift stage.
+   * - ``bsr_shift``
+     - On a rising edge with ``bsr_shift`` at 1, the shift stages move one
+       place towards ``bsr_tdo``, and the first one loads the block's
+       ``tdi``. The pad ring takes ``tdi`` from the chip's pin.
+   * - ``bsr_update``
+     - On a falling edge with ``bsr_update`` at 1, every cell copies its
+       shift stage into its update stage.
+   * - ``bsr_extest``
+     - While it is 1, the pins are driven from the update stages. While it
+       is 0, they keep their functional drive.
+
+Each control is steady from one half period before the edge that uses it to
+one half period after, so the pad ring's ``tck`` may lead or lag the block's
+by up to 5 ns. The budgets of these ports are given in the specification,
+section Boundary register budgets. ``bsr_tdo`` must change only on the pad
+ring's rising edge.
 
 
 Test pins
@@ -468,7 +539,8 @@ While a reset is applied, the ports behave as follows.
        ``reg_req`` from cycle 1 on gets no acknowledge, and from cycle 3
        ``reg_ack`` is 0.
    * - ``trst_n``
-     - ``tdo`` is 0 and the TAP is held in Test-Logic-Reset.
+     - ``tdo``, ``tdo_en`` and every ``bsr_`` output are 0, and the TAP is
+       held in Test-Logic-Reset.
 
 The first transfer after each reset is resolved as follows.
 
