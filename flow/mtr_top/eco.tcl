@@ -2,17 +2,21 @@ source flow/lib/flow.tcl
 source flow/mtr_top/scenes.tcl
 open_scenes route
 
+# Sign-off's extraction read the worst message path into link 3 about 10 ps slower than the
+# flow's own (runs 011 and 012), so the routed layout is mended up to 15 ps of setup slack.
+set eco_setup_margin 15
+
 # The route stage's extraction times the layout, since this session must not extract before
 # the database is saved.
 read_spef $build/route.spef
 report_stage eco_before
 
 # nothing to mend: the routed layout passes on unchanged
-# Hold under the repair's margin counts as a miss too, since sign-off's extraction can read a
-# few picoseconds worse.
+# Setup and hold under their margins count as misses too, since sign-off's extraction can read
+# a few picoseconds worse.
 set failing [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 foreach scene [sta::scenes] {
-    if {[sta::time_sta_ui [sta::worst_slack_scene $scene max]] < 0} {
+    if {[sta::time_sta_ui [sta::worst_slack_scene $scene max]] < $eco_setup_margin} {
         incr failing
     }
     if {[sta::time_sta_ui [sta::worst_slack_scene $scene min]] < $hold_margin} {
@@ -53,7 +57,7 @@ foreach net [$chip getNets] {
 remove_fillers
 global_route -start_incremental
 repair_limits
-repair_setup 0
+repair_setup $eco_setup_margin
 repair_hold $hold_margin
 detailed_placement
 filler_placement [concat $decap_masters $filler_masters]

@@ -94,6 +94,11 @@ estimate_parasitics -global_routing
 # parasitics), so every buffer that drives one is set to the strongest size, and kept there.
 # The setup repair comes between two passes, so that it buffers around the strong drivers
 # and the wires it splits get one too.
+# Sign-off's extraction also lumps the coupling of such a wire at its far end. Link 3's
+# message wires run side by side over link 2, where 40 of 48 fF were coupling to the two
+# neighbours and the far end read 172 ps against 125 ps in the flow, so each crossing wire
+# is routed at twice the spacing on the upper layers.
+create_ndr -name crossing_spacing -spacing {M5:M7 *2}
 set crossing {}
 proc strengthen_crossings {} {
     global crossing crossing_buffer partition_count
@@ -128,6 +133,7 @@ proc strengthen_crossings {} {
             if {$below && $above} {
                 replace_cell [$driver getName] ${crossing_buffer}_$flavour
                 set_dont_touch [get_cells [$driver getName]]
+                assign_ndr -ndr crossing_spacing -net [$net getName]
                 lappend crossing [$net getName]
                 break
             }
