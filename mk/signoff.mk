@@ -10,7 +10,7 @@ SIGNOFF_STEPS := \
 	"signoff run signoff/mtr_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)" \
 	"$(MAKE) check-flat-timing" \
 	"$(MAKE) scan-sim-link SCAN_LINK_STAGE=final" \
-	"$(MAKE) scan-sim-top SCAN_TOP_STAGE=final" \
+	"$(MAKE) scan-sim-top SCAN_TOP_STAGE=final SCAN_LINK_STAGE=final" \
 	"$(MAKE) check-scan-link check-scan-top" \
 	"$(MAKE) check-mbist-gates" \
 	"$(MAKE) sim4" \
