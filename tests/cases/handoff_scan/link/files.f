@@ -1,0 +1,2 @@
+build/scan/mtr_link_final.v
+build/scan/link/scan_shift_tb.sv
