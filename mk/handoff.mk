@@ -14,16 +14,17 @@ STA_RUN = sta -no_init -no_splash -exit -threads 1
 .PHONY: handoff handoff-set handoff-constraints handoff-readback handoff-selftest
 
 # sign-off of each level on its final layout; the run folder keeps the netlist and SPEF that
-# it judged, which go into the set
-$(FINAL_LINK)/report.json: $(LINK_BUILD)/final.def $(LINK_BUILD)/final.gds $(LINK_BUILD)/synth.v
+# it judged, which go into the set. This file is read before the levels' own, so their
+# folders are named from BUILD here.
+$(FINAL_LINK)/report.json: $(BUILD)/mtr_link/final.def $(BUILD)/mtr_link/final.gds $(BUILD)/mtr_link/synth.v
 	signoff run signoff/mtr_link.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
-$(FINAL_TOP)/report.json: $(TOP_BUILD)/final.def $(TOP_BUILD)/final.gds $(TOP_BUILD)/synth.v \
-		$(LINK_VIEWS)/mtr_link.lef $(foreach corner,$(LINK_CORNERS),$(LINK_VIEWS)/mtr_link_$(corner).lib)
+$(FINAL_TOP)/report.json: $(BUILD)/mtr_top/final.def $(BUILD)/mtr_top/final.gds $(BUILD)/mtr_top/synth.v \
+		$(BUILD)/mtr_link/views/mtr_link.lef $(foreach corner,SS TT FF,$(BUILD)/mtr_link/views/mtr_link_$(corner).lib)
 	signoff run signoff/mtr_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
-handoff: $(LINK_BUILD)/final.gds $(TOP_BUILD)/final.gds link-views top-views $(SCAN_BUILD)/mtr_link_final.v \
-		$(SCAN_BUILD)/mtr_top_final.v $(FINAL_LINK)/report.json $(FINAL_TOP)/report.json
+handoff: $(BUILD)/mtr_link/final.gds $(BUILD)/mtr_top/final.gds link-views top-views $(BUILD)/scan/mtr_link_final.v \
+		$(BUILD)/scan/mtr_top_final.v $(FINAL_LINK)/report.json $(FINAL_TOP)/report.json
 	$(MAKE) handoff-set
 
 # The set is made from what the build folder holds and rebuilds nothing of the layouts.
@@ -36,14 +37,11 @@ handoff-set:
 	$(MAKE) -j $(HANDOFF_JOBS) handoff-readback
 	$(HANDOFF_SCRIPT) table --work $(HANDOFF_WORK) --signoff-link $(FINAL_LINK) --signoff-top $(FINAL_TOP) \
 		--run-label "$(HANDOFF_RUN)"
-	$(MAKE) scan-sim-link SCAN_LINK_STAGE=final SCAN_LINK_BUILD=$(HANDOFF_BUILD)/mtr_link \
-		> $(HANDOFF_WORK)/scan_link.txt 2>&1 || { tail -20 $(HANDOFF_WORK)/scan_link.txt; exit 1; }
+	$(MAKE) scan-sim-link SCAN_LINK_STAGE=final SCAN_LINK_BUILD=$(HANDOFF_BUILD)/mtr_link
 	$(MAKE) scan-sim-top SCAN_TOP_STAGE=final SCAN_LINK_STAGE=final SCAN_LINK_BUILD=$(HANDOFF_BUILD)/mtr_link \
-		SCAN_TOP_BUILD=$(HANDOFF_BUILD)/mtr_top > $(HANDOFF_WORK)/scan_top.txt 2>&1 \
-		|| { tail -20 $(HANDOFF_WORK)/scan_top.txt; exit 1; }
-	$(MAKE) check-mbist-gates > $(HANDOFF_WORK)/mbist.txt 2>&1 || { tail -20 $(HANDOFF_WORK)/mbist.txt; exit 1; }
-	$(HANDOFF_SCRIPT) tests --scan $(SCAN_BUILD) --mbist $(MBIST_DIR) \
-		--summary $(HANDOFF_WORK)/scan_link.txt --summary $(HANDOFF_WORK)/scan_top.txt
+		SCAN_TOP_BUILD=$(HANDOFF_BUILD)/mtr_top
+	$(MAKE) check-mbist-gates
+	$(HANDOFF_SCRIPT) tests --scan $(SCAN_BUILD) --mbist $(MBIST_DIR)
 	$(HANDOFF_SCRIPT) tap --source $(HANDOFF_SOURCE) --source-label "$$(git -C $(HANDOFF_SOURCE) rev-parse --short HEAD)"
 	$(HANDOFF_SCRIPT) manifest --source $(HANDOFF_SOURCE) --build $(HANDOFF_BUILD) --signoff-link $(FINAL_LINK) \
 		--signoff-top $(FINAL_TOP) --run-label "$(HANDOFF_RUN)"

@@ -142,6 +142,9 @@ def tests(args):
         text = log.read_text()
         if verdict not in text.splitlines():
             raise Failure(f"{log}: no {verdict}")
+        chains = re.findall(r"^CHAIN \d+ length (\d+) checked \d+ wrong (\d+)$", text, re.M)
+        if verdict == "SCAN PASS" and (not chains or any(int(wrong) for _, wrong in chains)):
+            raise Failure(f"{log}: no chain lines, or a chain with wrong bits")
         shutil.copyfile(log, out / f"{name}.log")
         used = []
         for line in listed.splitlines():
@@ -150,11 +153,10 @@ def tests(args):
             # The memory test runs on the exported netlists, which the set holds as they are.
             copies = [copy for copy in sorted(Path(args.set).glob("*/*.v")) if sha256(copy) == sha256(line)]
             used.append(str(copies[0].relative_to(args.set)) + " of this set" if copies else line)
-        lines.append(f"{name}: {verdict} on {', '.join(used)}")
-    for summary in args.summary:
-        path = need(summary)
-        passed = [line for line in path.read_text().splitlines() if line.startswith("PASS ")]
-        lines.extend(passed)
+        counted = f", {len(chains)} chains, {sum(int(length) for length, _ in chains)} flops" if chains else ""
+        planted = re.search(r"^stuck-at-0 cell planted in .*$", text, re.M)
+        counted += f", {planted.group(0)}" if planted else ""
+        lines.append(f"{name}: {verdict}{counted}, on {', '.join(used)}")
     (out / "summary.txt").write_text("\n".join(lines) + "\n")
     print("\n".join(lines))
 
@@ -391,7 +393,6 @@ def main():
     parser.add_argument("--work", help="folder of the timing sessions' results")
     parser.add_argument("--scan", help="folder of the scan shift runs")
     parser.add_argument("--mbist", help="folder of the first memory test run on the final netlists")
-    parser.add_argument("--summary", action="append", default=[], help="output of a test target, repeated")
     parser.add_argument("--run-label", default="in the build folder", help="name of the sign-off runs")
     parser.add_argument("--tolerance", type=float, default=2.0,
                         help="largest gap in ps between the read-back and the project's constraints")
