@@ -195,6 +195,111 @@ Timing figures that pass through an SRAM rest on its typical view with a 10%
 derate, and are estimates.
 
 
+Hand-off set
+============
+
+``make handoff`` collects the delivery of both levels into one folder,
+``build/handoff``, from the final layouts, their views and the sign-off runs of
+the same build. It runs sign-off first for a level whose report is missing or
+older than its layout. The target fails when a file is missing, when a layout
+or view differs from the one that sign-off's report hashes, when sign-off did
+not pass, or when one of the checks below fails. The logs and path reports of
+its timing sessions stay in ``build/handoff-work``. On the signed-off build of
+runs ``link-012`` and ``top-012`` the set took 6 minutes on four cores.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - file
+     - contents
+   * - ``mtr_link/mtr_link.gds``, ``mtr_top/mtr_top.gds``
+     - final layouts, the top with the eight partitions merged in; the SRAM
+       cells are empty
+   * - ``LEVEL/LEVEL.lef``
+     - abstract
+   * - ``LEVEL/LEVEL.v``
+     - final netlist as sign-off exported it from the routed layout, without
+       fill, tap and decap cells
+   * - ``LEVEL/LEVEL_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - timing view of each corner
+   * - ``LEVEL/LEVEL_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - parasitics of the final layout as sign-off extracted them
+   * - ``LEVEL/LEVEL_MODE.sdc``
+     - constraints of ``func``, ``shift``, ``capture`` and ``mbist``
+   * - ``LEVEL/LEVEL_chains.txt``
+     - chain list in the format of section Chain list
+   * - ``tap_instructions.txt``
+     - TAP instructions and the TAP's ports at the pad ring
+   * - ``tests/``
+     - logs of the scan shift and memory test runs on the final netlists,
+       with ``summary.txt``
+   * - ``timing_readback.txt``
+     - worst slack of each constraint file read back, beside sign-off's
+   * - ``MANIFEST.txt``
+     - size and SHA-256 of every file, the commit and whether the checkout
+       held uncommitted changes, the build folder, and the sign-off runs with
+       their verdicts and dates
+
+The Liberty views are written one corner a session with the ports undriven.
+The partition's are written in ``func`` mode with ``scan_en`` and
+``test_mode`` left free, so they also hold the scan paths. The top's are
+written in ``func`` mode with both at 0, so its scan ports have no arcs, and
+the chip must time shift and capture from the netlist, SPEF and constraints.
+The views rest on the flow's own extraction. On the partition of run
+``link-012`` it gave 8 ps less setup slack than sign-off's extraction, in
+``func`` mode at SS with the same timer. Sign-off extracts once, because the kit's extraction rules hold a
+single corner, so the three SPEF files of a level are equal and carry no
+variation of wire RC over the corners.
+
+Constraints
+-----------
+
+Each constraint file is written by the timing tool from a session at SS that
+read the project's constraints of the mode on the set's netlist and SPEF. The
+files read no other file and call no helper, which the target checks. Times
+are in ps and capacitances in fF, the units of the kit's libraries, and the
+files do not state them. Every port budget is counted from one register's
+clock pin (``-reference_pin``), the register nearest the mean clock arrival
+at SS. That register serves at every corner, where sign-off picks one for each
+corner, so a port path at FF can read a little apart from sign-off's (1.6 ps
+at most in the set from runs ``link-012`` and ``top-012``).
+
+Each file is then read alone in a fresh session at SS and at FF with the set's
+netlist and SPEF, the top with the partition's view of the same corner. Two
+timers read it, the flow's and OpenSTA. The target fails when a read-back
+slack is negative, or when the flow's timer reads it more than 2 ps apart
+from the project's own constraints at the same corner. OpenSTA's figures are
+set beside sign-off's, the worse of its register and output items.
+
+OpenSTA does not time shift mode fully. With ``scan_en`` held at 1, it passes
+no clock edge through a clock gate whose test enable is constant, so the
+registers behind such gates have no clock arrival. In the set from runs
+``link-012`` and ``top-012`` that left the top's memory test result
+registers untimed, and OpenSTA read up to 17 ps more setup slack than sign-off
+in shift mode. A chip that times shift mode in OpenSTA must time those
+registers another way. In the same set the flow's timer read up to 14 ps less
+setup slack than sign-off on the partition. The 2 ps rule does not see that
+gap, because it compares the timer with itself.
+
+Tests and TAP table
+-------------------
+
+The target runs the scan shift simulation of both levels on netlists written
+from the final layouts, the top with the partition's final netlist in its
+eight places, and both memory test runs of ``make check-mbist-gates`` on the
+set's netlists. It copies their logs and fails unless each ends in a pass with
+no wrong bit. ``tap_instructions.txt`` is generated from the specification,
+section TAP, with the direction of each port taken from the top's netlist. A
+TAP pin or a boundary register port that the specification names and the
+netlist lacks fails the target.
+
+``make handoff-selftest`` shows each check failing on a broken input, with a
+set made before: a constraint file that sources the helper, one without its
+setup uncertainty, a port that the netlist lacks, a failed scan run and a
+layout that differs from sign-off's.
+
+
 Test from the TAP
 =================
 
