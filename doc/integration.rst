@@ -205,7 +205,7 @@ older than its layout. The target fails when a file is missing, when a layout
 or view differs from the one that sign-off's report hashes, when sign-off did
 not pass, or when one of the checks below fails. The logs and path reports of
 its timing sessions stay in ``build/handoff-work``. On the signed-off build of
-runs ``link-012`` and ``top-012`` the set took 6 minutes on four cores.
+runs ``link-012`` and ``top-012`` the set took 6 to 8 minutes on four cores.
 
 .. list-table::
    :header-rows: 1

@@ -88,6 +88,7 @@ self-test. Other targets:
 | `make top-views` | the top to GDS on the partition's views, and its own hand-off views |
 | `make prove-survivors` | formal proofs that the surviving mutants equal the RTL (`prove-survivors-selftest`: each proof fails on a change that is not equivalent) |
 | `make signoff` | both levels from a clean checkout to GDS, both whole sign-off runs and the project's own checks (`SIGNOFF_JOBS=N` sets sign-off's parallel jobs, `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
+| `make handoff` | the hand-off set of both levels in `build/handoff`, from the final layouts and their sign-off runs, which it makes first where they are missing ([integration notes](doc/integration.rst), section Hand-off set; `make handoff-selftest` shows its checks failing on broken inputs) |
 
 ## Tools
 
