@@ -257,9 +257,10 @@ Constraints
 
 Each constraint file is written by the timing tool from a session at SS that
 read the project's constraints of the mode on the set's netlist and SPEF. The
-files read no other file and call no helper, which the target checks. Times
-are in ps and capacitances in fF, the units of the kit's libraries, and the
-files do not state them. Every port budget is counted from one register's
+files read no other file and call none of sign-off's SDC procedures
+(``at_mean_arrival``), which the target checks. Times are in ps and
+capacitances in fF, the units of the kit's libraries, and the files do not
+state them. Every port budget is counted from one register's
 clock pin (``-reference_pin``), the register nearest the mean clock arrival
 at SS. That register serves at every corner, where sign-off picks one for each
 corner, so a port path at FF can read a little apart from sign-off's (1.6 ps
@@ -295,9 +296,9 @@ TAP pin or a boundary register port that the specification names and the
 netlist lacks fails the target.
 
 ``make handoff-selftest`` shows each check failing on a broken input, with a
-set made before: a constraint file that sources the helper, one without its
-setup uncertainty, a port that the netlist lacks, a failed scan run and a
-layout that differs from sign-off's.
+set made before: a constraint file that sources sign-off's SDC procedures,
+one without its setup uncertainty, a port that the netlist lacks, a failed
+scan run and a layout that differs from sign-off's.
 
 
 Test from the TAP

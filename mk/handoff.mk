@@ -89,7 +89,7 @@ $(HANDOFF_WORK)/opensta.%.tsv:
 		|| { tail -20 $(HANDOFF_WORK)/opensta.$*.log; exit 1; }
 
 # Each check of the set is seen to fail on an input that breaks it: a constraint file that
-# sources the helper, one without its setup uncertainty, a port of the specification that the
+# sources sign-off's SDC procedures, one without its setup uncertainty, a port of the specification that the
 # netlist lacks, a failed scan run and a layout that is not the one sign-off judged. It needs
 # a set made before.
 HANDOFF_SELFTEST := $(BUILD)/handoff-selftest
