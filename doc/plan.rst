@@ -1488,11 +1488,27 @@ request.
    * - ``test=resets``
      - from a random state, each reset alone in traffic, all three together,
        the ready time, a core reset and a cfg reset in each cycle of a
-       register access, and requests in the first cycles after a cfg reset
+       register access, and requests in the first cycles after a cfg reset.
+       ``trst_n`` is low from time 0, and every TAP output must be 0 before
+       the first ``tck`` edge. From then on every ``bsr_`` output stays 0 and
+       ``tdo`` and ``tdo_en`` stay known, and the links take messages after
+       the first reset
    * - ``test=tap``
      - TAP instructions and unused codes, ``hold_links``, an MBIST run started
        with traffic and records queued, and runs stopped by ``trst_n`` and by
-       Test-Logic-Reset
+       Test-Logic-Reset. A model of the controller in the bench checks
+       ``tdo_en`` and the ``bsr_`` outputs a quarter period after each edge
+       that launches them, and fails any change at another time. One walk
+       passes all 16 states. A 12-cell boundary register in the bench, on its
+       own copy of ``tck`` in phase, 5 ns late and 5 ns early, is captured and
+       preloaded under ``SAMPLE/PRELOAD`` and then drives, captures and updates
+       its pins under ``EXTEST``, with exactly 12 bits between ``tdi`` and
+       ``tdo``. ``trst_n`` asserted in Capture-DR, Shift-DR and Update-DR
+       must clear every output at once. Five ``tms``-high clocks from Shift-DR
+       with ``EXTEST`` and from Shift-IR with zeros are followed by ``tck``
+       stopped low, and ``bsr_extest``, the link hold and the run bit are
+       judged while it stays stopped, with ``IDCODE`` read first after it
+       restarts
    * - ``test=mbist_fault``
      - stuck-at-0 and stuck-at-1 cells planted in the macros whose instance
        path matches ``+sram_fault_path`` and ``+sram_stuck1_path`` (one
@@ -1513,3 +1529,14 @@ request.
 
 ``make sim4`` repeats ``test=resets`` in the four-state simulator and fails if
 any control output is unknown after the reset.
+
+``make sim-tap-variants`` shows that the TAP checks can fail. It applies each
+``jtag_tap_*`` patch in ``tests/variants`` to a copy of the TAP, builds the
+bench on it and runs ``test=tap``, and passes only if that run fails with the
+message named on the patch's second line. Update stages on the rising edge
+must fail the checks made with ``tck`` stopped, and ``bsr_capture`` and
+``bsr_shift`` decoded from the state register must fail the boundary sequence
+with the pad ring's ``tck`` 5 ns late. ``make sim4-variants`` does the same
+with the ``four_state_jtag_tap_*`` patches in the four-state ``test=resets``,
+where a current instruction that ``trst_n`` clears only at a ``tck`` edge
+must print ``unknown after reset``.
