@@ -6,18 +6,20 @@ CI_PARTS_DIR := $(CI_DIR)/parts
 # Together they stay within the 15 cores of a CI machine. The layout part runs two steps at a
 # time, each on CI_LAYOUT_THREADS, so that the partition's early run overlaps its routing.
 CI_TOP_JOBS ?= 6
-CI_LINK_JOBS ?= 4
+CI_LINK_JOBS ?= 3
 CI_LAYOUT_THREADS ?= 2
 CI_CHECK_THREADS ?= 1
 
 # Each part runs in a make of its own and writes build folders that no other part writes. A
 # new part is one more name and line here, and its cores come out of the ones above.
-CI_PARTS := top-function link-function layout checks
+CI_PARTS := top-function link-function layout checks variants
 CI_PART_top-function := -j 1 test-top-function
 CI_PART_link-function := -j 1 test-link-function
 CI_PART_layout := -j 2 test-flow test-early LINK_THREADS=$(CI_LAYOUT_THREADS) TOP_THREADS=$(CI_LAYOUT_THREADS) \
 	CI_EARLY_JOBS=$(CI_LAYOUT_THREADS)
 CI_PART_checks := -j 1 sim test-formal test-selftests SIM_THREADS=$(CI_CHECK_THREADS) FORMAL_CPUS=
+CI_PART_variants := -j 1 sim4 sim4-variants sim-tap-variants SIM_THREADS=$(CI_CHECK_THREADS) \
+	SIM_DIR=$(BUILD)/sim-variants TAP_VARIANT_DIR=$(BUILD)/sim-variants/tap
 
 .PHONY: test ci-lock test-function test-link-function test-top-function test-flow test-early test-formal \
 	test-selftests ci-link-early ci-top-early
