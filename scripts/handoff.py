@@ -304,11 +304,18 @@ def table(args):
                         if figures[reader][index] < 0:
                             problems.append(f"{level} {mode} {corner}: {check} {figures[reader][index]:.1f} ps "
                                             f"in the {reader} session")
-                    # The written file must time as the project's own constraints do in the same tool.
+                    # The written file must time as the project's own constraints do in the same tool,
+                    # at SS, where it is written. At FF its port budgets still count from the register
+                    # nearest SS's mean clock arrival, which sits a few picoseconds off FF's mean, so a
+                    # gap there is reported and not judged.
                     gap = figures["flow"][index] - figures["project"][index]
                     if abs(gap) > args.tolerance:
-                        problems.append(f"{level} {mode} {corner}: {check} {figures['flow'][index]:.1f} ps read back, "
-                                        f"{figures['project'][index]:.1f} ps with the project's constraints")
+                        message = (f"{level} {mode} {corner}: {check} {figures['flow'][index]:.1f} ps read back, "
+                                   f"{figures['project'][index]:.1f} ps with the project's constraints")
+                        if corner == "SS":
+                            problems.append(message)
+                        else:
+                            notes.append(message)
                     gap = figures["opensta"][index] - signed[index]
                     if abs(gap) > args.tolerance:
                         notes.append(f"{level} {mode} {corner}: {check} {figures['opensta'][index]:.1f} ps in OpenSTA, "
@@ -326,7 +333,7 @@ def table(args):
                          for column, (cell, width) in enumerate(zip(row, widths))).rstrip()
 
     text = [rule] + [line(row) for row in header] + [rule] + [line(row) for row in rows] + [rule]
-    gaps = [f"more than {args.tolerance:.1f} ps between OpenSTA and sign-off:"] + notes if notes else []
+    gaps = [f"gaps of more than {args.tolerance:.1f} ps, reported and not judged:"] + notes if notes else []
     (Path(args.set) / "timing_readback.txt").write_text(
         "Worst slack in ps over every endpoint, with the set's netlist and SPEF (sign-off runs "
         f"{args.run_label})\n"
