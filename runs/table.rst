@@ -185,6 +185,22 @@ router's markers at the end of detailed routing, and area the flow's design area
      - 0
      - 0
      - 108,622 um2
+   * - 013 boundary-scan TAP, first layout
+     - GDS, sign-off slack only
+     - -22.4 ps
+     - -66.5 ps
+     - +5.0 ps
+     - 0
+     - 0
+     - 108,646 um2
+   * - 013 wires across a partition at twice the spacing
+     - GDS, whole sign-off ``top-013`` from a clean checkout (release)
+     - +1.0 ps
+     - 0
+     - +4.4 ps
+     - 0
+     - 0
+     - 108,657 um2
 
 Run 011's whole run ``top-011`` ended in SIGNOFF PASS with 28 checks passed: drop 1.75% VDD
 and 1.69% VSS, top clock skew 28.3 ps, clock-pin slew 41.5 ps, 593.9 mW, 25,306 placed cells
@@ -193,3 +209,8 @@ and 1.69% VSS, top clock skew 28.3 ps, clock-pin slew 41.5 ps, 593.9 mW, 25,306 
 Run 012 changed only the testbench and rebuilt both levels from a clean checkout of 1d551a2: the
 layouts and every recorded sign-off figure equal run 011's, and ``link-012`` and ``top-012``
 ended in SIGNOFF PASS (record 012).
+
+Run 013 laid the top out again for the boundary-scan TAP on the unchanged partition. Its first
+layout missed setup by 22.4 ps in sign-off on link 3's message wires over link 2; with those
+wires at twice the spacing, the release run ``top-013`` from a clean checkout ended in SIGNOFF
+PASS with 30 checks passed, beside ``link-013`` with 29 (record 013).
