@@ -9,6 +9,28 @@ was laid out again on the unchanged partition. The partition's stage keys equal 
 build signed off in run 012 (``make check-link-keys``, against ``runs/mtr_link_stage_keys.txt``,
 which ``make link-keys-record`` wrote from that build), so its layout is the one signed off.
 
+Runs seen to fail
+-----------------
+
+``make sim-tap-variants`` patches copies of the TAP (``tests/variants/``) and passes only if
+the tap run fails on each with the expected message. On the TAP as first built, with the
+instruction and update stages on the rising edge, the R20 sequence fails::
+
+   ERROR at cycle 19778 (24722000): five tms-high clocks from Shift-DR with EXTEST: TAP outputs with tck stopped: tdo 0 tdo_en 0 bsr_capture 0 bsr_shift 0 bsr_update 0 bsr_extest 1
+   ERROR at cycle 19778 (24722000): five tms-high clocks from Shift-DR with EXTEST: pins with tck stopped: got 1f, expected 22
+
+With ``bsr_capture`` and ``bsr_shift`` decoded from the rising-edge state register, the run
+with the bench's boundary register 5 ns late fails::
+
+   ERROR at cycle 12083 (15103000): pad ring tck 5 ns late: SAMPLE capture at tdo: got 394, expected 729
+   ERROR at cycle 12083 (15103000): pad ring tck 5 ns late: PRELOAD in the update stage: got 5cb, expected ae5
+
+The runs in phase and 5 ns early pass on that variant, so only the late run and the edge
+monitor catch it. ``make sim4-variants`` shows the four-state run failing on a TAP whose
+``trst_n`` clears the instruction stage only at a ``tck`` edge::
+
+   ERROR at cycle 1 (1000): TAP output unknown after reset or active with trst_n low from power-up: tdo 0 tdo_en 0 bsr_capture 0 bsr_shift 0 bsr_update 0 bsr_extest x
+
 The top's first layout
 ----------------------
 
