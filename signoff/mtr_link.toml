@@ -43,7 +43,7 @@ reason = "scan chains are swapped in and stitched by placement in the layout"
 name = ["req_data*", "rsp_data*"]
 input_ns = [0.0, 0.66]
 
-# valid bits: 200 ps of top wiring, for link 3's wires over link 2
+# valid bits: 200 ps of top wiring, kept from release 1.0, where link 3's crossed link 2
 [[timing.port]]
 name = ["req_valid*", "rsp_valid*"]
 input_ns = [0.0, 0.76]

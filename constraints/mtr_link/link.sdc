@@ -24,10 +24,11 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
 # messages
-# The top passes them on unregistered: 560 ps at the top's pins plus 100 ps of top wiring,
-# which covers link 0's route of about 300 um through the west strip and the spine. The
-# valid bits get 200 ps of top wiring. Link 3's cross link 2 with no room for a repeater,
-# and inside they reach the input register's clock gate, whose clock comes early.
+# The top passes them on unregistered: 560 ps at the top's pins plus 100 ps of top wiring.
+# Link 1's route along the spine is the longest, about 245 um and 125 ps at the slow corner,
+# which this budget does not cover. The top times that route against this view's own setup
+# arcs instead. The valid bits get 200 ps of top wiring, and inside they reach the input
+# register's clock gate, whose clock comes early.
 set messages [get_ports {req_data* rsp_data*}]
 set_input_delay {*}$outside -max 660 $messages
 set_input_delay {*}$outside -min 0 $messages
