@@ -143,7 +143,7 @@ Closed:
   four-state reset simulation, the SLVT share, the summed drop and the partition's utilization;
 - the hand-off set (`make handoff`, below) and release 1.0.
 
-Open: nothing is listed in [signoff/pending](signoff/pending).
+Open: nothing is listed in the pending list, [tb/pending](tb/pending), which stands beside the testbench in the locked set.
 
 Weaknesses and notes:
 - Sign-off's bench runs, which its mutant check replays, plant a stuck-at-1 cell in all 88
