@@ -125,6 +125,7 @@ check-own-selftest:
 	@mkdir -p $(OWN_SELFTEST)
 	$(call expect_flat,good,SS,own_flat_link.v,own_flat_top.spef,own_flat_link.spef,own_flat.sdc)
 	$(call expect_flat,skewed,SS,own_flat_link_skewed.v,own_flat_top.spef,own_flat_link_skewed.spef,own_flat.sdc,u_link0 skew [0-9.]* ps over 80 ps)
+	$(call expect_flat,trunk,SS,own_flat_link.v,own_flat_top_trunk.spef,own_flat_link.spef,own_flat.sdc,trunk skew [0-9.]* ps over 20 ps)
 	$(call expect_flat,fast,SS,own_flat_link.v,own_flat_top.spef,own_flat_link.spef,own_flat_fast.sdc,setup slack -)
 	$(call expect_flat,unannotated,FF,own_flat_link.v,own_flat_top_unannotated.spef,own_flat_link.spef,own_flat.sdc,without parasitics and 1 in part)
 	$(call expect_flat,absent,FF,own_flat_link.v,own_flat_top.spef,own_flat_link_absent.spef,own_flat.sdc,missing $(CASES)/own_flat_link_absent.spef)

@@ -160,6 +160,29 @@ if {[llength $unclocked]} {
     fail "[llength $unclocked] core_clk registers without a clock arrival, first [lindex $unclocked 0]"
 }
 
+# the trunk, at the first cells inside each partition's clock pin
+foreach partition $partitions {
+    set loads [get_pins -quiet -of_objects [get_nets -quiet $partition/core_clk] -filter "direction==input"]
+    set times {}
+    foreach pin $loads {
+        set early [get_property $pin arrival_min_rise]
+        set late [get_property $pin arrival_max_rise]
+        if {[string is double -strict $early] && [string is double -strict $late]
+            && abs($early) < 1e6 && abs($late) < 1e6} {
+            lappend times [expr {($early + $late) / 2.0}]
+        }
+    }
+    if {![llength $times] || [llength $times] != [llength $loads]} {
+        puts "flat timing $mode $corner: no clock arrival at the cells behind $partition/core_clk"
+        exit 1
+    }
+    set pin_arrival($partition) [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set pin_loads($partition) [llength $times]
+}
+set trunk_early [lindex [lsort -real [lmap partition $partitions {set pin_arrival($partition)}]] 0]
+set trunk_late [lindex [lsort -real [lmap partition $partitions {set pin_arrival($partition)}]] end]
+set skew(trunk) [expr {$trunk_late - $trunk_early}]
+
 set report [open $out/skew.txt w]
 set worst_partition 0.0
 foreach group [concat $partitions top all] {
@@ -172,10 +195,29 @@ foreach group [concat $partitions top all] {
     puts $report [format "%-8s %6d registers  skew %6.1f ps  earliest %6.1f ps %s  latest %6.1f ps %s" \
         $group $count($group) $skew($group) $earliest($group) $first($group) $latest($group) $last($group)]
 }
+
+# split of the hierarchy's skew
+# The trunk ends at each partition's clock pin, and each tree starts there.
+puts $report ""
+puts $report [format "%-8s %8s %10s %10s %10s" partition "pin (ps)" "tree (ps)" "first (ps)" "last (ps)"]
+foreach partition $partitions {
+    puts $report [format "%-8s %8.1f %10.1f %10.1f %10.1f" $partition $pin_arrival($partition) $skew($partition) \
+        [expr {$earliest($partition) - $pin_arrival($partition)}] [expr {$latest($partition) - $pin_arrival($partition)}]]
+}
+set worst_tree [tcl::mathfunc::max {*}[lmap partition $partitions {set skew($partition)}]]
+puts $report ""
+puts $report [format "trunk to the partitions' clock pins  %6.1f ps (plan 20)" $skew(trunk)]
+puts $report [format "widest partition tree                %6.1f ps (plan 60, limit 80)" $worst_tree]
+puts $report [format "top's own registers                  %6.1f ps" $skew(top)]
+puts $report [format "whole hierarchy                      %6.1f ps (limit 100)" $skew(all)]
 close $report
 
 set limit(partition) 80.0
+set limit(trunk) 20.0
 set limit(hierarchy) 100.0
+if {$skew(trunk) > $limit(trunk)} {
+    fail [format "trunk skew %.1f ps over %.0f ps" $skew(trunk) $limit(trunk)]
+}
 foreach partition $partitions {
     set worst_partition [expr {max($worst_partition, $skew($partition))}]
     if {$skew($partition) > $limit(partition)} {
@@ -188,13 +230,13 @@ if {$skew(all) > $limit(hierarchy)} {
 
 # summary
 set summary [open $out/summary.tsv w]
-puts $summary [join {mode corner setup_ps hold_ps partition_skew_ps hierarchy_skew_ps failures} \t]
-puts $summary [join [list $mode $corner [format %.1f $slack(setup)] [format %.1f $slack(hold)] \
+puts $summary [join {mode corner setup_ps hold_ps trunk_skew_ps partition_skew_ps hierarchy_skew_ps failures} \t]
+puts $summary [join [list $mode $corner [format %.1f $slack(setup)] [format %.1f $slack(hold)] [format %.1f $skew(trunk)] \
     [format %.1f $worst_partition] [format %.1f $skew(all)] [llength $failures]] \t]
 close $summary
 
-puts [format "flat timing %s %s: setup %.1f ps, hold %.1f ps, partition skew %.1f ps, hierarchy skew %.1f ps" \
-    $mode $corner $slack(setup) $slack(hold) $worst_partition $skew(all)]
+puts [format "flat timing %s %s: setup %.1f ps, hold %.1f ps, trunk skew %.1f ps, partition skew %.1f ps, hierarchy skew %.1f ps" \
+    $mode $corner $slack(setup) $slack(hold) $skew(trunk) $worst_partition $skew(all)]
 if {[llength $failures]} {
     exit 1
 }
