@@ -209,9 +209,16 @@ check-floorplan-selftest:
 	$(call expect_failure,$(SELFTEST_TOP),floorplan_top_turned,u_link5: orientation FS)
 	$(call expect_failure,$(SELFTEST_TOP),floorplan_top_unstitched,chains are not yet stitched)
 	$(call expect_failure,$(SELFTEST_TOP),floorplan_top_no_lockup,without a lockup latch)
+	$(call expect_failure,$(SELFTEST_TOP),floorplan_top_old_slots,u_link3 from west to east)
+	$(call expect_failure,$(SELFTEST_TOP),floorplan_top_column,u_link1 is not above u_link3)
+	$(call expect_failure,$(SELFTEST_TOP),floorplan_top_link0_low,not level with u_link0 (290.0 to 490.0))
+	$(call expect_failure,$(SELFTEST_TOP),floorplan_top_link1_high,not level with the spine (220.0 to 290.0))
+	$(call expect_failure,$(SELFTEST_TOP),floorplan_top_west_order,link 0 messages: lowest pin at y 250.0)
+	$(call expect_failure,$(SELFTEST_TOP),floorplan_top_outside_partition,not under u_link4 (236.0 to 336.0))
+	$(call expect_failure,$(SELFTEST_TOP),floorplan_top_chain_pin_side,wanted the north edge beside u_link1)
 	$(SELFTEST_LINK) --def tests/cases/floorplan_link.def > $(SELFTEST)/floorplan_link.txt
 	$(call expect_failure,$(SELFTEST_LINK),floorplan_link_facing_edge,u_bank2: pins face west)
-	@echo "floorplan check: 2 layouts pass, 5 broken ones fail on their fault"
+	@echo "floorplan check: 2 layouts pass, 12 broken ones fail on their fault"
 
 # The bump feed points that sign-off reads come from the grid step. The committed copy is
 # renewed by top-power-sources and must match the layout that sign-off judges.

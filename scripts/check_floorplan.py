@@ -30,8 +30,8 @@ CHECKS = ["utilization", "keepouts", "pin_sides", "pin_counts", "orientation", "
 BANK_MACRO = "fakeregfile_128x64"
 SIDE_MACRO = "fakeregfile_64x64"
 PARTITION = "mtr_link"
-NORTH_ROW = [0, 3]
-SOUTH_ROW = [1, 2, 4, 5, 6, 7]
+NORTH_ROW = [0, 1]
+SOUTH_ROW = [2, 3, 4, 5, 6, 7]
 
 
 def layer_index(name):
@@ -476,9 +476,10 @@ def pin_groups(level):
              r"|bist_\w+(\[\d+\])?|link_hold|link_id\[\d+\]|core_clk|core_rst_n)", {"north"}, 206),
             ("scan", r"(scan_in\[\d+\]|scan_out\[\d+\]|scan_en|test_mode)", {"north", "south"}, 34),
         ]
-    groups = [("link 0 messages", r"msg0_(req|rsp)_(valid|data)\[\d+\]", {"west"}, 388)]
-    for link in range(1, 8):
-        groups.append((f"link {link} messages", rf"msg{link}_(req|rsp)_(valid|data)\[\d+\]", {"south"}, 388))
+    groups = []
+    for link in range(8):
+        side = "west" if link in NORTH_ROW else "south"
+        groups.append((f"link {link} messages", rf"msg{link}_(req|rsp)_(valid|data)\[\d+\]", {side}, 388))
     groups += [
         ("time base", r"time_in\[\d+\]", {"notch"}, 48),
         ("record stream", r"(rec_valid|rec_ready|rec_data\[\d+\])", {"notch"}, 130),
@@ -512,6 +513,32 @@ def partition_boxes(design, macros):
     return boxes
 
 
+def partition_rows(partitions, die):
+    middle = (die[1] + die[3]) / 2
+    rows = {"north": [], "south": []}
+    for link, (x0, y0, x1, y1) in sorted(partitions.items(), key=lambda item: item[1][0]):
+        rows["north" if (y0 + y1) / 2 > middle else "south"].append(link)
+    return rows
+
+
+def spine_span(partitions, rows):
+    south_top = max(partitions[link][3] for link in rows["south"])
+    north_bottom = min(partitions[link][1] for link in rows["north"])
+    return south_top, north_bottom
+
+
+def pin_spans(partitions, die):
+    _, low, _, high = partitions[0]
+    spans = {"link 0 messages": (1, low, high, "level with u_link0")}
+    spine = spine_span(partitions, partition_rows(partitions, die))
+    for group in ("link 1 messages", "tap and boundary register"):
+        spans[group] = (1, *spine, "level with the spine")
+    for link in SOUTH_ROW:
+        low, _, high, _ = partitions[link]
+        spans[f"link {link} messages"] = (0, low, high, f"under u_link{link}")
+    return spans
+
+
 def check_pin_sides(design, macros, settings, level, report):
     if len(design.die) < 4:
         report.result("pin_sides", False, "the DEF has no die area")
@@ -521,46 +548,81 @@ def check_pin_sides(design, macros, settings, level, report):
     box = bounding_box(design.die)
     partitions = partition_boxes(design, macros) if level == "top" else {}
     channel = TARGETS["top"]["channel"]
-    problems = []
-    spans = defaultdict(list)
+    faults = defaultdict(list)
+    spans = {}
+    if level == "top":
+        if sorted(partitions) != list(range(8)):
+            faults[("partitions", "placed")].append(f"placed partitions {sorted(partitions)}, so pin levels "
+                                                     f"and spans cannot be judged")
+        elif not all(partition_rows(partitions, box).values()):
+            faults[("partitions", "rows")].append("the partitions do not stand in two rows, so pin levels "
+                                                  "and spans cannot be judged")
+        else:
+            spans = pin_spans(partitions, box)
+    found = defaultdict(list)
     checked = 0
     for name, pin in sorted(signal_pins(design).items()):
         group = group_of(groups, name)
         if group is None:
-            problems.append(f"{name}: no rule for this pin")
+            faults[("pins without a rule", "rule")].append(f"{name}: no rule for this pin")
             continue
+        label = group[0]
         if pin["location"] is None:
-            problems.append(f"{name}: not placed")
+            faults[(label, "placed")].append(f"{name}: not placed")
             continue
         distance, edge = nearest_edge(polygon_edges, pin["location"])
         side = edge["side"]
         checked += 1
         if distance > 1.0:
-            problems.append(f"{name}: {distance:.2f} um inside the die edge")
+            faults[(label, "edge")].append(f"{name}: {distance:.2f} um inside the die edge")
             continue
         allowed = group[2]
         if allowed == {"beside"}:
             link = int(re.search(r"\[(\d+)\]", name).group(1)) // 16
             if link not in partitions:
-                problems.append(f"{name}: partition u_link{link} is not placed")
+                faults[(label, "partition")].append(f"{name}: partition u_link{link} is not placed")
                 continue
             x0, y0, x1, y1 = partitions[link]
             wanted = "south" if (y0 + y1) / 2 < (box[1] + box[3]) / 2 else "north"
             x = pin["location"][0]
             if side != wanted or not x0 - channel <= x <= x1 + channel:
-                problems.append(f"{name}: on the {side} edge at x {x:.1f}, wanted the {wanted} edge "
-                                f"beside u_link{link} ({x0:.1f} to {x1:.1f})")
+                faults[(label, "beside")].append(f"{name}: on the {side} edge at x {x:.1f}, wanted the {wanted} "
+                                                 f"edge beside u_link{link} ({x0:.1f} to {x1:.1f})")
             continue
         if side not in allowed:
-            problems.append(f"{name}: on the {side} edge, wanted {' or '.join(sorted(allowed))}")
-        spans[group[0]].append(pin["location"][0])
+            faults[(label, "side")].append(f"{name}: on the {side} edge, wanted {' or '.join(sorted(allowed))}")
+            continue
+        found[label].append(pin["location"])
+        if label in spans:
+            axis, low, high, where = spans[label]
+            value = pin["location"][axis]
+            if not low <= value <= high:
+                faults[(label, "span")].append(f"{name}: at {'xy'[axis]} {value:.1f}, not {where} "
+                                               f"({low:.1f} to {high:.1f})")
+
+    # link order around the southwest corner
     if level == "top":
-        for link in range(1, 7):
-            west = spans.get(f"link {link} messages")
-            east = spans.get(f"link {link + 1} messages")
-            if west and east and max(west) >= min(east):
-                problems.append(f"link {link} messages reach x {max(west):.1f}, east of link {link + 1}'s first pin "
-                                f"at {min(east):.1f}")
+        upper = [y for _, y in found["link 0 messages"]]
+        lower = [y for _, y in found["link 1 messages"]]
+        if upper and lower and min(upper) <= max(lower):
+            relation = "under" if min(upper) < max(lower) else "level with"
+            faults[("link order", "west")].append(f"link 0 messages: lowest pin at y {min(upper):.1f}, {relation} "
+                                                  f"link 1's highest at {max(lower):.1f}")
+        for west, east in zip(SOUTH_ROW, SOUTH_ROW[1:]):
+            west_x = [x for x, _ in found[f"link {west} messages"]]
+            east_x = [x for x, _ in found[f"link {east} messages"]]
+            if west_x and east_x and max(west_x) >= min(east_x):
+                faults[("link order", "south")].append(f"link {west} messages reach x {max(west_x):.1f}, east of "
+                                                       f"link {east}'s first pin at {min(east_x):.1f}")
+
+    problems = []
+    for (label, rule), texts in faults.items():
+        if label == "link order":
+            problems += texts
+        elif len(texts) > 1:
+            problems.append(f"{texts[0]}, and {len(texts) - 1} more of the {label}")
+        else:
+            problems.append(texts[0])
     report.result("pin_sides", not problems, f"{checked} signal pins on their edges", problems)
 
 
@@ -647,22 +709,38 @@ def check_grid(design, macros, settings, level, report):
         problems.append(f"placed partitions: {sorted(partitions)}")
         report.result("grid", False, "slots", problems)
         return
+
+    # slot map
+    rows = partition_rows(partitions, box)
+    slots = True
     for row, links in (("north", NORTH_ROW), ("south", SOUTH_ROW)):
-        for west, east in zip(links, links[1:]):
-            gap = partitions[east][0] - partitions[west][2]
-            if gap <= 0:
-                problems.append(f"u_link{east} is not east of u_link{west} in the {row} row")
-            elif gap > TARGETS["top"]["channel"] + 0.001:
-                problems.append(f"channel between u_link{west} and u_link{east} is {gap:.2f} um")
-    south_top = max(partitions[link][3] for link in SOUTH_ROW)
-    north_bottom = min(partitions[link][1] for link in NORTH_ROW)
-    if north_bottom <= south_top:
-        problems.append("the north row does not stand above the south row")
-    for north, south in ((0, 1), (3, 2)):
-        if abs(partitions[north][0] - partitions[south][0]) > 0.5:
-            problems.append(f"u_link{north} is not above u_link{south}")
-    if partitions[3][2] >= middle[0]:
-        problems.append("the hub slot east of u_link3 is not left free")
+        if rows[row] != links:
+            slots = False
+            problems.append(f"the {row} row holds {', '.join(f'u_link{link}' for link in rows[row]) or 'nothing'} "
+                            f"from west to east, wanted {', '.join(f'u_link{link}' for link in links)}")
+
+    # columns, channels and hub
+    south_top = max((partitions[link][3] for link in rows["south"]), default=box[1])
+    north_bottom = min((partitions[link][1] for link in rows["north"]), default=box[3])
+    if slots:
+        if north_bottom <= south_top:
+            problems.append("the north row does not stand above the south row")
+        for row, links in (("north", NORTH_ROW), ("south", SOUTH_ROW)):
+            for west, east in zip(links, links[1:]):
+                gap = partitions[east][0] - partitions[west][2]
+                if gap <= 0:
+                    problems.append(f"u_link{east} is not east of u_link{west} in the {row} row")
+                elif gap > TARGETS["top"]["channel"] + 0.001:
+                    problems.append(f"channel between u_link{west} and u_link{east} is {gap:.2f} um")
+        for north, south in zip(NORTH_ROW, SOUTH_ROW):
+            offset = partitions[north][0] - partitions[south][0]
+            if abs(offset) > 0.5:
+                problems.append(f"u_link{north} is not above u_link{south}: its west edge is {offset:+.2f} um off")
+        hub = partitions[NORTH_ROW[-1]][2]
+        if hub >= middle[0]:
+            problems.append(f"the hub slot east of u_link{NORTH_ROW[-1]} is not left free: u_link{NORTH_ROW[-1]} "
+                            f"ends at x {hub:.1f}, the die's middle is at {middle[0]:.1f}")
+
     notch_box = (middle[0], middle[1], box[2], box[3])
     for link, partition in sorted(partitions.items()):
         if overlaps(partition, notch_box):

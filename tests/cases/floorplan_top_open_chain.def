@@ -8,9 +8,9 @@ ROW ROW_0 asap7sc7p5t 10044 230040 N DO 5000 BY 1 STEP 54 0 ;
 ROW ROW_1 asap7sc7p5t 232000 300000 N DO 1500 BY 1 STEP 54 0 ;
 COMPONENTS 18 ;
     - u_link0 mtr_link + FIXED ( 20000 290000 ) N ;
-    - u_link3 mtr_link + FIXED ( 128000 290000 ) N ;
-    - u_link1 mtr_link + FIXED ( 20000 20000 ) N ;
-    - u_link2 mtr_link + FIXED ( 128000 20000 ) N ;
+    - u_link1 mtr_link + FIXED ( 128000 290000 ) N ;
+    - u_link2 mtr_link + FIXED ( 20000 20000 ) N ;
+    - u_link3 mtr_link + FIXED ( 128000 20000 ) N ;
     - u_link4 mtr_link + FIXED ( 236000 20000 ) N ;
     - u_link5 mtr_link + FIXED ( 344000 20000 ) N ;
     - u_link6 mtr_link + FIXED ( 452000 20000 ) N ;
@@ -26,27 +26,27 @@ COMPONENTS 18 ;
     - f6 SDFHx1_ASAP7_75t_R + PLACED ( 90018 230040 ) N ;
     - f7 SDFHx1_ASAP7_75t_R + PLACED ( 250020 300000 ) N ;
 END COMPONENTS
-PINS 34 ;
+PINS 36 ;
     - msg0_req_valid[0] + NET msg0_req_valid[0] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 250000 ) N ;
+        + PLACED ( 42 320000 ) N ;
     - tck + NET tck + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
         + PLACED ( 42 240000 ) N ;
     - msg1_req_valid[0] + NET msg1_req_valid[0] + DIRECTION INPUT + USE SIGNAL
       + PORT
-        + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + PLACED ( 60000 42 ) N ;
+        + LAYER M4 ( -42 -12 ) ( 42 12 )
+        + PLACED ( 42 250000 ) N ;
     - msg2_req_valid[0] + NET msg2_req_valid[0] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + PLACED ( 150000 42 ) N ;
+        + PLACED ( 60000 42 ) N ;
     - msg3_req_valid[0] + NET msg3_req_valid[0] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + PLACED ( 200000 42 ) N ;
+        + PLACED ( 180000 42 ) N ;
     - msg4_req_valid[0] + NET msg4_req_valid[0] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
@@ -163,12 +163,20 @@ PINS 34 ;
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
         + PLACED ( 32000 519958 ) N ;
+    - link_scan_in[16] + NET link_scan_in[16] + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER M5 ( -12 -42 ) ( 12 42 )
+        + PLACED ( 140000 519958 ) N ;
+    - link_scan_in[32] + NET link_scan_in[32] + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER M5 ( -12 -42 ) ( 12 42 )
+        + PLACED ( 30000 42 ) N ;
 END PINS
 SPECIALNETS 2 ;
     - VDD ( * VDD ) + ROUTED M9 1600 ( 25000 2000 ) ( 25000 518000 ) NEW M8 1600 ( 2000 25000 ) ( 678000 25000 ) + USE POWER ;
     - VSS ( * VSS ) + ROUTED M9 1600 ( 28200 2000 ) ( 28200 518000 ) NEW M8 1600 ( 2000 28200 ) ( 678000 28200 ) + USE GROUND ;
 END SPECIALNETS
-NETS 36 ;
+NETS 38 ;
     - scan_in[0] ( PIN scan_in[0] ) ( f0 SI ) + USE SIGNAL ;
     - chain0_lock ( f0 QN ) ( lock0 D ) + USE SIGNAL ;
     - chain0_cfg ( lock0 Q ) ( f8 SI ) + USE SIGNAL ;
@@ -192,6 +200,8 @@ NETS 36 ;
     - scan_en ( PIN scan_en ) ( f0 SE ) ( f1 SE ) ( f2 SE ) ( f3 SE ) ( f4 SE ) ( f5 SE ) ( f6 SE ) ( f7 SE ) ( f8 SE ) + USE SIGNAL ;
     - link_scan_in[0] ( PIN link_scan_in[0] ) ( u_link0 scan_in[0] ) + USE SIGNAL ;
     - link_scan_out[0] ( u_link0 scan_out[0] ) ( PIN link_scan_out[0] ) + USE SIGNAL ;
+    - link_scan_in[16] ( PIN link_scan_in[16] ) ( u_link1 scan_in[0] ) + USE SIGNAL ;
+    - link_scan_in[32] ( PIN link_scan_in[32] ) ( u_link2 scan_in[0] ) + USE SIGNAL ;
     - msg0_req_valid[0] ( PIN msg0_req_valid[0] ) + USE SIGNAL ;
     - tck ( PIN tck ) + USE SIGNAL ;
     - msg1_req_valid[0] ( PIN msg1_req_valid[0] ) + USE SIGNAL ;
