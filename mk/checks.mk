@@ -103,6 +103,33 @@ check-targets:
 		--link-def $(BUILD)/mtr_link/place.def --link-report $(FINAL_LINK)/report.json \
 		--top-report $(FINAL_TOP)/report.json
 
+# the top's own nets over a partition
+# No repeater can stand over a partition, so a message wire there fails the check; other nets
+# are only counted.
+OVER_PARTITIONS = python3 scripts/check_over_partitions.py --tech-lef $(KIT_LEF)/asap7_tech_1x_201209.lef
+OVER_SELFTEST := $(CHECKS_BUILD)/over-partitions
+
+.PHONY: check-over-partitions check-over-partitions-selftest
+
+check-over-partitions:
+	$(call need_files,$(BUILD)/mtr_top/final.def $(PARTITION_VIEWS)/mtr_link.lef)
+	$(OVER_PARTITIONS) --def $(BUILD)/mtr_top/final.def --partition-lef $(PARTITION_VIEWS)/mtr_link.lef
+
+# A message wire that rises over link 2 fails, and a time-stamp wire over link 3 is counted
+# and passes. In both layouts a message wire ends on link 3's pin, which lies inside the
+# outline by less than the tolerance.
+check-over-partitions-selftest:
+	@rm -rf $(OVER_SELFTEST)
+	@mkdir -p $(OVER_SELFTEST)
+	$(OVER_PARTITIONS) --partition-lef $(CASES)/over_partitions_mtr_link.lef \
+		--def $(CASES)/over_partitions_other.def > $(OVER_SELFTEST)/other.txt
+	grep -qE '^total +1 +0$$' $(OVER_SELFTEST)/other.txt
+	! $(OVER_PARTITIONS) --partition-lef $(CASES)/over_partitions_mtr_link.lef \
+		--def $(CASES)/over_partitions_message.def > $(OVER_SELFTEST)/message.txt
+	grep -qF 'message nets over a partition: net101 (msg3_req_valid[0])' $(OVER_SELFTEST)/message.txt
+	@grep -h '^total\|^message\|over partitions' $(OVER_SELFTEST)/other.txt $(OVER_SELFTEST)/message.txt
+	@echo "nets over partitions: a time-stamp wire over a partition passes, a message wire fails"
+
 # self-tests: each broken input must fail on its fault
 OWN_SELFTEST := $(CHECKS_BUILD)/selftest
 CASES := tests/cases

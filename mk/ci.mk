@@ -80,4 +80,4 @@ ci-top-early: link-views top-synth
 test-formal: prove-survivors prove-survivors-selftest
 
 # the own checks on small broken inputs
-test-selftests: check-floorplan-selftest check-own-selftest
+test-selftests: check-floorplan-selftest check-own-selftest check-over-partitions-selftest

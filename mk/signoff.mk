@@ -17,6 +17,7 @@ SIGNOFF_STEPS := \
 	"$(MAKE) check-targets" \
 	"$(MAKE) check-floorplan-link CHECK_FLOORPLAN='python3 scripts/check_floorplan.py --before-stitch'" \
 	"$(MAKE) check-floorplan-top" \
+	"$(MAKE) check-over-partitions" \
 	"$(MAKE) check-link-keys"
 
 .PHONY: signoff layouts
