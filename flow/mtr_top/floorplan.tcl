@@ -50,14 +50,16 @@ set across_rows [expr {$track_use * (1 / [microns [[$tech findLayer M4] getPitch
 set across_columns [expr {$track_use * (1 / [microns [[$tech findLayer M5] getPitch]] + 1 / [microns [[$tech findLayer M7] getPitch]])}]
 
 # strips and channels from their wire counts
-# Each strip along a die edge takes one partition's message wires on their way to its pins.
-# The north strip carries the north pins of links 0 and 3 to the hub, the notch strip those of
-# links 5 to 7. Each partition sends half of its scan wires round its side to the die edge,
-# so a channel carries one partition's worth.
+# The west strip carries link 0's message wires from its pins beside the partition down to the
+# spine, and the south strip the chain wires of the south row. The north strip carries the north
+# pins of links 0 and 1 to the hub, the notch strip those of links 5 to 7. At its west end the
+# spine carries the message wires of links 0 and 1 and the north pins of link 2. Each partition
+# sends half of its scan wires round its side to the die edge, so a channel carries one
+# partition's worth.
 set edge_strip [snap_up [expr {$south_pins / $across_rows + $macro_halo}]]
 set north_strip [expr {2 * $north_pins / $across_rows + $macro_halo}]
 set notch_strip [expr {3 * $north_pins / $across_rows + $macro_halo}]
-set spine_least [expr {($south_pins + $north_pins) / $across_rows + 2 * $macro_halo}]
+set spine_least [expr {(2 * $south_pins + $north_pins) / $across_rows + 2 * $macro_halo}]
 set channel [expr {2 * $macro_halo + $scan_pins / $across_columns}]
 set slot_pitch [snap_up [expr {$slot_width + $channel}]]
 set channel [expr {$slot_pitch - $slot_width}]
@@ -91,9 +93,9 @@ source $kit/openRoad/make_tracks.tcl
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 
 # partitions
-# Six slots by two rows, all in R0: links 0 and 3 north of the spine with the hub east of them,
-# links 1, 2 and 4 to 7 south of it.
-set slots {0 {0 north} 3 {1 north} 1 {0 south} 2 {1 south} 4 {2 south} 5 {3 south} 6 {4 south} 7 {5 south}}
+# Six slots by two rows, all in R0: links 0 and 1 north of the spine with the hub east of them,
+# links 2 to 7 south of it.
+set slots {0 {0 north} 1 {1 north} 2 {0 south} 3 {1 south} 4 {2 south} 5 {3 south} 6 {4 south} 7 {5 south}}
 dict for {link slot} $slots {
     lassign $slot column row
     set x [expr {$west_column + $column * $slot_pitch}]

@@ -17,9 +17,9 @@ foreach point [[$chip getDieAreaPolygon] getPoints] {
         set notch_y [microns $y]
     }
 }
-lassign [span 1] west_edge south_edge - south_top
+lassign [span 2] west_edge south_edge - south_top
 lassign [span 0] - north_bottom - north_top
-lassign [span 3] - - hub_west -
+lassign [span 1] - - hub_west -
 lassign [span 7] - - east_edge -
 
 proc region {x y} {
@@ -89,15 +89,16 @@ if {$failed} {
 estimate_parasitics -global_routing
 
 # drivers of wires across a partition
-# No repeater fits over a partition, and sign-off reads the far end of such a wire slower
-# than the flow does (140 ps against 91 ps for link 3's valid bit over link 2, on the same
-# parasitics), so every buffer that drives one is set to the strongest size, and kept there.
+# No message wire crosses a partition any more, but a few other top wires still do. No
+# repeater fits over a partition, and sign-off reads the far end of such a wire slower than the
+# flow does (140 ps against 91 ps for a valid bit that crossed link 2 in release 1.0, on the
+# same parasitics), so every buffer that drives one is set to the strongest size, and kept there.
 # The setup repair comes between two passes, so that it buffers around the strong drivers
 # and the wires it splits get one too.
-# Sign-off's extraction also lumps the coupling of such a wire at its far end. Link 3's
-# message wires run side by side over link 2, where 40 of 48 fF were coupling to the two
-# neighbours and the far end read 172 ps against 125 ps in the flow, so each crossing wire
-# is routed at twice the spacing on the upper layers.
+# Sign-off's extraction also lumps the coupling of such a wire at its far end. Message wires
+# that ran side by side over link 2 had 40 of 48 fF of coupling to their two neighbours, and the
+# far end read 172 ps against 125 ps in the flow, so each crossing wire is routed at twice the
+# spacing on the upper layers.
 create_ndr -name crossing_spacing -spacing {M5:M7 *2}
 set crossing {}
 proc strengthen_crossings {} {

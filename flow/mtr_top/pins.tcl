@@ -26,58 +26,67 @@ foreach point [[$block getDieAreaPolygon] getPoints] {
     }
 }
 
-# messages
-# Link 0 enters on the west edge level with the spine, links 1, 2 and 4 to 7 on the south edge
-# under their partitions. Link 2 keeps the west half of its slot.
-lassign [span 1] - - - south_top
-lassign [span 0] - north_bottom - -
-set_io_pin_constraint -pin_names [concat msg0_req_valid\[*\] msg0_req_data\[*\] msg0_rsp_valid\[*\] msg0_rsp_data\[*\]] \
-    -region left:$south_top-$north_bottom -group
-foreach link {1 2 4 5 6 7} {
-    lassign [span $link] west - east -
-    if {$link == 2} {
-        set east [expr {($west + $east) / 2}]
-    }
-    set_io_pin_constraint -pin_names [list msg${link}_req_valid\[*\] msg${link}_req_data\[*\] msg${link}_rsp_valid\[*\] msg${link}_rsp_data\[*\]] \
-        -region bottom:$west-$east -group
+# pin places along an edge, at every second track of the edge's pin layer
+proc places {length layer} {
+    set pitch [microns [[[ord::get_db_tech] findLayer $layer] getPitch]]
+    expr {int(floor($length / (2 * $pitch) + 1e-9))}
 }
 
-# Link 3 enters in the east half of link 2's slot, on M7 and one pin per track, and its wires
-# rise straight over link 2, which leaves M7 to the top. The pins follow the partition's pin
-# order, the used bits of each slot first and the unread stamp and reserved bits last.
-set used {}
-set unread {}
-foreach kind {req rsp} {
-    foreach slot {0 1} {
-        set low [expr {96 * $slot}]
-        lappend used msg3_${kind}_valid\[$slot\] {*}[bits msg3_${kind}_data [expr {$low + 8}] [expr {$low + 79}]]
-        lappend unread {*}[bits msg3_${kind}_data $low [expr {$low + 7}]] {*}[bits msg3_${kind}_data [expr {$low + 80}] [expr {$low + 95}]]
+proc ports {patterns} {
+    set found {}
+    foreach pattern $patterns {
+        foreach port [get_ports -quiet $pattern] {
+            lappend found [get_full_name $port]
+        }
     }
+    return $found
 }
-lassign [span 2] west - east -
-set m7_pitch [microns [[[ord::get_db_tech] findLayer M7] getPitch]]
-set m7_offset 0.016
-set x [expr {ceil((($west + $east) / 2 - $m7_offset) / $m7_pitch) * $m7_pitch + $m7_offset}]
-foreach pin [concat $used $unread] {
-    place_pin -pin_name $pin -layer M7 -location [list $x 0.042] -pin_size {0.032 0.084}
-    set x [expr {$x + $m7_pitch}]
+
+proc message_pins {link} {
+    ports [list msg${link}_req_valid\[*\] msg${link}_req_data\[*\] msg${link}_rsp_valid\[*\] msg${link}_rsp_data\[*\]]
+}
+
+proc need_places {what pins length layer} {
+    set count [llength $pins]
+    set free [places $length $layer]
+    if {$count == 0 || $count > $free} {
+        error [format "%s: %d pins in %d places along %.2f um of %s" $what $count $free $length $layer]
+    }
+    puts [format "%s: %d pins in %d places along %.2f um of %s" $what $count $free $length $layer]
+}
+
+# messages
+# Link 1 and the TAP enter on the west edge level with the spine. Link 0's pins stand on the
+# same edge beside its own partition, from the spine up, because M4 has too few places level
+# with the spine for both links. Links 2 to 7 enter on the south edge under their partitions.
+lassign [span 2] - - - south_top
+lassign [span 0] - north_bottom - north_top
+set tap_pins [ports {tck tms tdi tdo tdo_en trst_n bsr_capture bsr_shift bsr_update bsr_extest bsr_tdo}]
+need_places "west edge level with the spine" [concat [message_pins 1] $tap_pins] [expr {$north_bottom - $south_top}] \
+    $pin_layers_horizontal
+set_io_pin_constraint -pin_names [message_pins 1] -region left:$south_top-$north_bottom -group
+need_places "west edge beside link 0" [message_pins 0] [expr {$north_top - $north_bottom}] $pin_layers_horizontal
+set_io_pin_constraint -pin_names [message_pins 0] -region left:$north_bottom-$north_top -group
+foreach link {2 3 4 5 6 7} {
+    lassign [span $link] west - east -
+    need_places "south edge under link $link" [message_pins $link] [expr {$east - $west}] $pin_layers_vertical
+    set_io_pin_constraint -pin_names [message_pins $link] -region bottom:$west-$east -group
 }
 
 # partition scan chains beside their partitions, on the die edge that the partition faces
 foreach link {0 1 2 3 4 5 6 7} {
     lassign [span $link] west - east -
-    set edge [expr {$link in {0 3} ? "top" : "bottom"}]
+    set edge [expr {$link in {0 1} ? "top" : "bottom"}]
     set chains [concat [bits link_scan_in [expr {16 * $link}] [expr {16 * $link + 15}]] \
         [bits link_scan_out [expr {16 * $link}] [expr {16 * $link + 15}]]]
     set_io_pin_constraint -pin_names $chains -region $edge:$west-$east
 }
 
 # tap and the pad ring's boundary register controls on the west edge, level with the spine
-set_io_pin_constraint -pin_names {tck tms tdi tdo tdo_en trst_n bsr_capture bsr_shift bsr_update \
-    bsr_extest bsr_tdo} -region left:$south_top-$north_bottom
+set_io_pin_constraint -pin_names $tap_pins -region left:$south_top-$north_bottom
 
 # top scan chains on the north edge above the hub
-lassign [span 3] - - hub_west -
+lassign [span 1] - - hub_west -
 set_io_pin_constraint -pin_names [concat scan_en test_mode [bits scan_in 0 7] [bits scan_out 0 7]] \
     -region top:$hub_west-$notch_x
 
