@@ -24,7 +24,7 @@ SIGNOFF_STEPS := \
 
 layouts:
 	$(MAKE) link-gds link-views link-equiv
-	$(MAKE) top-gds top-views check-power-sources
+	$(MAKE) top-gds top-views top-links check-power-sources
 
 signoff: layouts
 	@failed=""; \

@@ -18,7 +18,7 @@ TOP_CLOCK_FROM ?= stitch
 TOP_ENV = FLOW_BLOCK=mtr_top FLOW_BUILD=$(TOP_BUILD) FLOW_HOOKS=$(PNR_HOOKS) PARTITION_VIEWS=$(PARTITION_VIEWS) \
 	CLOCK_FROM=$(TOP_CLOCK_FROM) TOP_REPAIR=$(TOP_REPAIR)
 
-.PHONY: top top-synth top-floorplan top-grid top-pins top-scan top-place top-stitch top-clock top-groute top-route \
+.PHONY: top top-links top-synth top-floorplan top-grid top-pins top-scan top-place top-stitch top-clock top-groute top-route \
 	top-eco top-final top-gds top-image top-checks top-early \
 	check-floorplan check-floorplan-link check-floorplan-top check-floorplan-selftest
 
@@ -142,6 +142,10 @@ $(TOP_BUILD)/checks.ok: $(TOP_BUILD)/checks.key
 	@cat $(TOP_BUILD)/checks.txt
 	@cp $< $@
 
+# worst slack of each link's message inputs at the top, and link 1's longest route in full
+$(TOP_BUILD)/final_links.txt: $(TOP_BUILD)/final.odb flow/mtr_top/links.tcl
+	LINKS_STAGE=final $(call top_stage,flow/mtr_top/links.tcl,final_links)
+
 top-synth: $(TOP_BUILD)/synth.v
 top-floorplan: $(TOP_BUILD)/floorplan.odb
 top-grid: $(TOP_BUILD)/grid.odb
@@ -155,6 +159,7 @@ top-route: $(TOP_BUILD)/route.odb
 top-eco: $(TOP_BUILD)/eco.odb
 top-final: $(TOP_BUILD)/final.odb
 top-gds: $(TOP_BUILD)/final.gds
+top-links: $(TOP_BUILD)/final_links.txt
 top-checks: $(TOP_BUILD)/checks.ok
 
 # pictures of the placed and the routed top for the documents
