@@ -1124,7 +1124,7 @@ Top outline
 
 The top is an L whose bounding box is split at its middle, and the capture
 controller fills the northeast quarter. The partitions stand in a grid of six
-columns and two rows.
+columns and two rows, every one in R0.
 
 .. list-table::
    :header-rows: 1
@@ -1139,29 +1139,86 @@ columns and two rows.
      - 5
    * - north
      - link 0
-     - link 3
+     - link 1
      - hub
      - notch
      - notch
      - notch
    * - south
-     - link 1
      - link 2
+     - link 3
      - link 4
      - link 5
      - link 6
      - link 7
 
-Links 1, 2 and 4 to 7 enter on the south edge directly under their partitions.
-Link 0 enters on the west edge and reaches its partition through a strip along
-the west edge and the spine. Link 3's pins stand under the east 40 um of
-column 1 (the east half of link 2's partition and the channel to link 4), so
-the pins are in link order along the south edge. Its wires rise on M7 over
-link 2's partition and turn west in the spine to link 3's message pins. The
-hub at the inner corner holds the top's own logic. The spine between the rows
-holds the record pipeline, the time-stamp and register-bus repeaters and the
-core clock trunk, and continues east as the notch strip. Links 0 and 3 reach
-the hub through a strip along the north edge.
+Links 2 to 7 enter on the south edge directly under their partitions. Links 0
+and 1 enter on the west edge. Link 1's pins and the TAP pins stand level with
+the spine, and link 1's wires run east along the spine to the partition's
+south edge, with repeaters in the spine. Link 0's pins stand beside its own
+partition, from the spine up, and its wires run down the west strip into the
+spine. The pins are therefore in link order round the southwest corner, and no
+message wire runs over a partition. The hub at the inner corner holds the
+top's own logic. The spine between the rows holds the record pipeline, the
+time-stamp and register-bus repeaters and the core clock trunk, and continues
+east as the notch strip. Links 0 and 1 reach the hub through a strip along the
+north edge. Each partition's chain pins stand on the die edge that it faces,
+north for links 0 and 1 and south for the rest.
+
+Release 1.0 placed link 3 in the north row and link 1 in the south row, with
+link 3's pins under link 2 and its wires 181 um up over link 2's partition on
+M7. No repeater can stand there, so the delay of those wires rested on how the
+router spaced them and how sign-off's extraction lumped their coupling. The
+slot map above takes every message wire off the partitions. The outline and
+the partition did not change.
+
+The floorplan script derives every strip from the partition's pin counts,
+with long wires taking half of the tracks of two layers. Across a horizontal
+strip that is 0.5 x (1 / 0.048 + 1 / 0.064) = 18.2 wires per um on M4 and
+M6, and the same across a vertical strip on M5 and M7. Each strip also keeps
+a 2.16 um halo beside the partitions, and corners snap to 2.16 um. The
+partition is 78.46 x 166.86 um with 308 pins on its south edge (292 message
+and 16 scan) and 224 on its north edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 44 17 17
+
+   * - region
+     - wires at the busiest cut
+     - least
+     - built
+   * - west strip
+     - 308, link 0's messages on their way down to the spine
+     - 19.05 um
+     - 19.44 um
+   * - south strip
+     - 308 at most under one partition, its messages and chains, and sized
+       as the west strip
+     - 19.05 um
+     - 19.44 um
+   * - spine, west end
+     - 840, the messages of links 0 and 1 and link 2's north pins
+     - 50.4 um
+     - 72.90 um
+   * - north strip
+     - 448, the north pins of links 0 and 1 to the hub
+     - 26.7 um
+     - 27.54 um
+   * - notch strip
+     - 672, the north pins of links 5 to 7 to the hub
+     - 39.0 um
+     - 40.50 um
+   * - channels
+     - 32, one partition's chain wires round its side
+     - 6.1 um
+     - 7.94 um (limit 12 um)
+
+The slot pitch is the partition's width and a channel, 86.40 um. The notch
+starts at the middle of both sides: its west edge stands halfway across the
+channel between links 4 and 5 at 274.32 um, and its south edge at 226.80 um
+gives the notch strip its wires. The height is twice that, and the spine is
+what remains between the rows.
 
 .. list-table::
    :header-rows: 1
@@ -1169,88 +1226,57 @@ the hub through a strip along the north edge.
 
    * - item
      - size
-   * - west strip
-     - 12 um
-   * - columns
-     - 6 x 70.6 um, with 10 um channels between them
-   * - east margin
-     - 2 um
-   * - south margin
-     - 5 um
-   * - rows
-     - 2 x 171.2 um
-   * - spine, west of the hub's east edge
-     - 35 um
-   * - notch strip
-     - 25 um
-   * - north strip
-     - 20 um
    * - bounding box
-     - 487.6 x 402.4 um
+     - 548.64 x 453.60 um
    * - notch
-     - 243.8 x 201.2 um at the northeast corner
-   * - area
-     - 0.147 mm\ :sup:`2`, about 59 bumps at 50 um pitch
+     - 274.32 x 226.80 um at the northeast corner
+   * - south row, north row
+     - from 19.44 um and from 259.20 um
+   * - columns
+     - from 19.44 um at 86.40 um pitch
+   * - east strip
+     - 18.74 um
 
-The widths were chosen so that the notch starts exactly at the middle of both
-sides. Its west edge is the hub's east edge at 243.8 um, and its south edge is
-the top of the notch strip at 5 + 171.2 + 25 = 201.2 um.
+Edge pins stand at every second track of the edge's pin layer, M4 on the
+west edge and M5 on the south edge. The floorplan script counts the places of
+each region and fails where a group does not fit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - region
+     - length
+     - places
+     - pins
+   * - west edge level with the spine
+     - 72.90 um
+     - 759
+     - 399, link 1 and the TAP
+   * - west edge beside link 0
+     - 166.86 um
+     - 1,738
+     - 388, link 0
+   * - south edge under each of links 2 to 7
+     - 78.46 um
+     - 817
+     - 388
+
+The 759 places level with the spine cannot take both links' 776 message pins
+as well as the TAP's 11, which is why link 0's pins stand beside its
+partition (design review R24).
 
 Channel plan
 ------------
 
 Signal demand in a strip is held near half of its tracks or below, because
 the strips also hold the top's pipeline and repeater cells, the clock trunk
-and the supply vias from M8. The table counts the wires that cross the busiest
-cut of each region.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 10 38 10 10 10
-
-   * - region
-     - width
-     - wires at the busiest cut
-     - layers
-     - tracks
-     - use
-   * - west strip (north to south)
-     - 12 um
-     - 324: link 0 messages 292, link 0 scan 32
-     - M3, M5, M7
-     - 771
-     - 42%
-   * - spine, column 1 (east to west)
-     - 35 um
-     - 646: links 1 and 2 to the hub 226, shared 91, TAP 5, link 3 turning
-       west 324
-     - M4, M6
-     - 1,276
-     - 51%
-   * - notch strip (east to west)
-     - 25 um
-     - 430: links 5 to 7 to the hub 339, shared 91
-     - M4, M6
-     - 911
-     - 47%
-   * - north strip (east to west)
-     - 20 um
-     - 317: links 0 and 3 to the hub 226, shared 91
-     - M4, M6
-     - 729
-     - 43%
-   * - over link 2 and its east channel
-     - 40.6 um
-     - 324: link 3 messages and scan
-     - M7
-     - 634
-     - 51%
-   * - channels between partitions
-     - 10 um
-     - clock branch to links 0 and 3 only
-     -
-     -
-     -
+and the supply vias from M8. Link 1's message wires are the longest route, up
+to 184 um east along the spine and 73 um across it, about 245 um and 125 ps
+at SS with repeaters and OCV. That is more than the 100 ps of top wiring in
+the partition's input budget (below), so the route is judged at the top
+against the partition's own setup arcs (design review R25). Link 0's wires
+turn the corner of its partition and reach at most about 100 um.
 
 Partition port budgets
 ----------------------
@@ -1268,9 +1294,9 @@ minimum is 0, so hold is checked against a change at the clock edge.
      - origin
    * - ``req_*``, ``rsp_*``
      - input 660 ps
-     - 560 ps at the top's pins and 100 ps for the top's longest route, about
-       300 um for link 0 and link 3, which leaves 555 ps inside after the
-       35 ps uncertainty
+     - 560 ps at the top's pins and 100 ps of top wiring, which leaves
+       555 ps inside after the 35 ps uncertainty. Link 1's route is longer
+       and is judged at the top (channel plan)
    * - ``rec_ready``, ``time_now``, ``rb_req``, ``rb_we``, ``rb_addr``,
        ``rb_wdata``, MBIST broadcast, ``link_hold``, ``core_rst_n``,
        ``link_id``, ``scan_in``
