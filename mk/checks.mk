@@ -39,12 +39,15 @@ check-flat-timing:
 	    $(call flat_session,$${mode},$${corner},$(FLAT_DIR),$(FINAL_TOP_NETLIST),$(FINAL_LINK_NETLIST),$(FINAL_TOP)/parasitics/$${corner}.spef,$(FINAL_LINK)/parasitics/$${corner}.spef) \
 	      || failed=1; \
 	    [ -s $(FLAT_DIR)/$${mode}_$$corner/summary.tsv ] || failed=1; \
+	    [ "$$(wc -l < $(FLAT_DIR)/$${mode}_$$corner/links.txt)" = 9 ] \
+	      || { echo "flat timing $$mode $$corner: no report of the eight links' message inputs"; failed=1; }; \
 	    grep '^flat timing' $(FLAT_DIR)/$${mode}_$$corner.log \
 	      || { echo "flat timing $$mode $$corner: no result, see $(FLAT_DIR)/$${mode}_$$corner.log"; failed=1; }; \
 	  done; \
 	done; \
 	cat $(FLAT_DIR)/*/summary.tsv 2>/dev/null | awk 'NR == 1 || $$1 != "mode"' > $(FLAT_DIR)/summary.tsv; \
 	column -t $(FLAT_DIR)/summary.tsv; \
+	grep -H '^1 ' $(FLAT_DIR)/*/links.txt; \
 	exit $$failed
 
 # memory test on the final netlists

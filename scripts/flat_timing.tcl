@@ -127,6 +127,28 @@ foreach check {setup hold} {
     }
 }
 
+# message inputs of each link, which reach the partition unregistered
+# The small test tops have none, and make holds the real runs to having this report.
+if {[llength [get_ports -quiet msg*]]} {
+    set report [open $out/links.txt w]
+    puts $report [format "%-6s %10s %10s" link "setup ps" "hold ps"]
+    for {set link 0} {$link < [llength $partitions]} {incr link} {
+        set ports [get_ports -quiet [list msg${link}_req_valid* msg${link}_req_data* msg${link}_rsp_valid* msg${link}_rsp_data*]]
+        set worst {}
+        foreach side {max min} {
+            set paths [find_timing_paths -from $ports -path_delay $side -group_path_count 1]
+            if {![llength $ports] || ![llength $paths]} {
+                close $report
+                puts "flat timing $mode $corner: no timed path from link $link's message ports"
+                exit 1
+            }
+            lappend worst [sta::time_sta_ui [[lindex $paths 0] slack]]
+        }
+        puts $report [format "%-6d %10.1f %10.1f" $link {*}$worst]
+    }
+    close $report
+}
+
 # clock skew at the core registers
 # Each register's arrival is taken midway between early and late, so that the 5% derate of
 # the constraints does not count as skew.
