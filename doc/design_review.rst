@@ -270,3 +270,44 @@ through the change cycle by cycle. R20 is a bug of the TAP as first built.
        Update-IR, and as built it changed on the rising edge that leaves it.
      - Merged with R20.
      - ``test=tap`` checks ``bsr_extest`` at the falling edge in Update-IR
+
+The floorplan change of release 1.1, which takes every message wire off the
+partitions, was read against the requirements, the plan and the top as built,
+with its wire, pin and timing budgets recomputed. R24 and R25 were found.
+
+.. list-table:: Findings on the floorplan change of release 1.1
+   :header-rows: 1
+   :widths: 5 8 32 33 22
+
+   * - no.
+     - severity
+     - failing case
+     - resolution
+     - covered by
+   * - R24
+     - medium
+     - Links 0 and 1 both enter on the west edge level with the spine. That
+       edge is 72.9 um, and the top places west-edge pins on M4 at every
+       second track, 759 places, against 787 pins (two links' 388 message
+       pins and the TAP's 11), so pin placement fails.
+     - Link 0's pins stand on the west edge beside its own partition, from
+       the spine up, and its wires run down the west strip. Link 1's and the
+       TAP's 399 pins take the 759 places level with the spine. The pin
+       script counts the places of every region and stops where a group
+       does not fit.
+     - the pin stage of the top (399 pins in 759 places, 388 in 1,738 beside
+       link 0); ``make check-floorplan-top`` and its self-test in CI, which
+       hold the pin sides, the link order round the southwest corner and
+       the slot map
+   * - R25
+     - low
+     - Link 1's worst message bit runs about 245 um (up to 184 um east and
+       73 um across the spine), about 125 ps at SS with repeaters and OCV.
+       The partition's 660 ps input budget assumes 100 ps of top wiring, and
+       its constraint file said that covers a 300 um route.
+     - The partition's budget stays. The constraint file and the
+       specification (Channel plan) state the route and its delay, and the
+       route is judged at the top against the partition's own setup arcs.
+     - the top's timing of each link's message inputs (``make top-links``)
+       and flat timing (``links.txt`` of every mode and corner); figures in
+       the run record of release 1.1

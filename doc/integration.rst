@@ -5,7 +5,7 @@ Bilaspur-MTR integration notes
 ``mtr_top`` is delivered as one hardened L-shaped block with the eight link
 partitions inside it. The capture controller fills the notch at the northeast
 corner and connects on the notch edges. The decoders deliver the link messages
-on the south and west edges. The block routes M1 to M7 and takes its supply
+on the south and west edges, in link order round the southwest corner. The block routes M1 to M7 and takes its supply
 on M8 and M9 from bumps at 50 um pitch over the whole L. Its outline is an L in
 a bounding box of 548.64 x 453.60 um with a notch of 274.32 x 226.80 um at the
 northeast corner, 186,647 um2 in all.
@@ -98,11 +98,16 @@ Pins and port budgets
 
    * - pins
      - edge
-   * - ``msg0_*``, ``link_scan_in[15:0]``, ``link_scan_out[15:0]``
-     - west, at the spine and along link 0's partition
-   * - ``msg1_*`` to ``msg7_*`` with their ``link_scan_*`` bits
-     - south, in link order under each link's partition, link 3 under the
-       east 40 um of column 1
+   * - ``msg0_*``
+     - west, beside link 0's partition from the spine up
+   * - ``msg1_*``
+     - west, level with the spine
+   * - ``msg2_*`` to ``msg7_*``
+     - south, in link order, each under its own partition
+   * - ``link_scan_in``, ``link_scan_out`` of links 0 and 1 (bits 31 to 0)
+     - north, above each link's partition
+   * - ``link_scan_in``, ``link_scan_out`` of links 2 to 7 (bits 127 to 32)
+     - south, beside each link's message pins
    * - ``rec_valid``, ``rec_data``, ``rec_ready``, ``time_in``
      - notch, west side (the hub's east edge)
    * - ``reg_*``, ``core_clk``, ``cfg_clk``, ``core_rst_n``, ``cfg_rst_n``
