@@ -73,7 +73,7 @@ test-early: ci-link-early ci-top-early
 ci-link-early: link-checks
 	signoff run signoff/mtr_link.toml --early $(BUILD)/mtr_link/place.def -j $(CI_EARLY_JOBS) --out $(CI_DIR)/link-early
 
-ci-top-early: link-views top-synth
+ci-top-early: link-views top-synth check-floorplan-pins
 	signoff run signoff/mtr_top.toml --early $(BUILD)/mtr_top/synth.v -j $(CI_EARLY_JOBS) --out $(CI_DIR)/top-early
 
 # proofs that the surviving mutants equal the RTL, and that each proof fails on a real change

@@ -20,7 +20,7 @@ TOP_ENV = FLOW_BLOCK=mtr_top FLOW_BUILD=$(TOP_BUILD) FLOW_HOOKS=$(PNR_HOOKS) PAR
 
 .PHONY: top top-links top-synth top-floorplan top-grid top-pins top-scan top-place top-stitch top-clock top-groute top-route \
 	top-eco top-final top-gds top-image top-checks top-early \
-	check-floorplan check-floorplan-link check-floorplan-top check-floorplan-selftest
+	check-floorplan check-floorplan-link check-floorplan-top check-floorplan-pins check-floorplan-selftest
 
 top: top-checks top-gds
 
@@ -188,6 +188,14 @@ check-floorplan-link: $(BUILD)/mtr_link/place.odb
 
 check-floorplan-top: $(TOP_BUILD)/stitch.odb
 	$(TOP_ENV) $(CHECK_FLOORPLAN) --level top --def $(TOP_BUILD)/stitch.def \
+		$(foreach lef,$(CELL_LEFS) $(PARTITION_VIEWS)/mtr_link.lef,--lef $(lef)) --settings flow/mtr_top/setup.tcl
+
+# pin sides, link order and slot map of the top as soon as its pins stand, in CI
+$(TOP_BUILD)/pins.def: $(TOP_BUILD)/pins.odb flow/mtr_top/pins_def.tcl
+	$(call top_stage,flow/mtr_top/pins_def.tcl,pins_def)
+
+check-floorplan-pins: $(TOP_BUILD)/pins.def
+	$(CHECK_FLOORPLAN) --level top --def $< --only pin_sides,pin_counts,orientation,grid,layers \
 		$(foreach lef,$(CELL_LEFS) $(PARTITION_VIEWS)/mtr_link.lef,--lef $(lef)) --settings flow/mtr_top/setup.tcl
 
 # The check is seen to fail on hand-written layouts that break one target each, and to pass on

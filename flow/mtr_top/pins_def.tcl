@@ -1,0 +1,3 @@
+source flow/lib/flow.tcl
+read_db $build/pins.odb
+write_def $build/pins.def
