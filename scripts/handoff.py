@@ -358,24 +358,31 @@ def git(source, *words):
     return result.stdout.strip()
 
 
+# The set names folders as make gave them, relative to the checkout, so that it does not
+# depend on where the checkout stood.
+def shown(path):
+    path = Path(path)
+    return str(path) if not path.is_absolute() else f"{path.name} (outside the checkout)"
+
+
 def manifest(args):
     out = Path(args.set)
     source = Path(args.source).resolve()
     head = git(source, "rev-parse", "HEAD")
     dirty = "dirty" if git(source, "status", "--porcelain", "--untracked-files=no") else "clean"
     lines = ["# hand-off set of mtr_link and mtr_top, written by make handoff",
-             f"commit {head} {dirty} ({source})"]
+             f"commit {head} {dirty}"]
     scripts = Path.cwd().resolve()
     if scripts != source:
         script_head = git(scripts, "rev-parse", "HEAD")
         script_dirty = "dirty" if git(scripts, "status", "--porcelain", "--untracked-files=no") else "clean"
-        lines.append(f"scripts {script_head} {script_dirty} ({scripts})")
-    lines.append(f"build {Path(args.build).resolve()}")
+        lines.append(f"scripts {script_head} {script_dirty}")
+    lines.append(f"build {shown(args.build)}")
     for level, folder in (("mtr_link", args.signoff_link), ("mtr_top", args.signoff_top)):
-        report = Path(folder).resolve() / "report.json"
+        report = Path(folder) / "report.json"
         stamp = datetime.datetime.fromtimestamp(report.stat().st_mtime, datetime.timezone.utc)
         verdict = json.loads(report.read_text())["verdict"]
-        lines.append(f"sign-off {level} {report.parent} SIGNOFF {verdict} {stamp:%Y-%m-%d %H:%M} UTC "
+        lines.append(f"sign-off {level} {shown(folder)} SIGNOFF {verdict} {stamp:%Y-%m-%d %H:%M} UTC "
                      f"report sha256 {sha256(report)}")
     lines.append(f"run {args.run_label}")
     lines.append(f"written {datetime.datetime.now(datetime.timezone.utc):%Y-%m-%d %H:%M} UTC")
