@@ -19,7 +19,7 @@ TOP_ENV = FLOW_BLOCK=mtr_top FLOW_BUILD=$(TOP_BUILD) FLOW_HOOKS=$(PNR_HOOKS) PAR
 	CLOCK_FROM=$(TOP_CLOCK_FROM) TOP_REPAIR=$(TOP_REPAIR)
 
 .PHONY: top top-links top-synth top-floorplan top-grid top-pins top-scan top-place top-stitch top-clock top-groute top-route \
-	top-eco top-final top-gds top-image top-checks top-early \
+	top-eco top-final top-gds top-image top-usage-map top-checks top-early \
 	check-floorplan check-floorplan-link check-floorplan-top check-floorplan-selftest
 
 top: top-checks top-gds
@@ -170,6 +170,16 @@ top-image: $(TOP_BUILD)/place.odb $(TOP_BUILD)/final.def
 	QT_QPA_PLATFORM=offscreen $(TOP_ENV) FLOW_DEF=$(TOP_BUILD)/final.def FLOW_IMAGE=$(TOP_BUILD)/routed.png \
 		openroad -no_init -no_splash -exit flow/mtr_top/image.tcl >> $(TOP_BUILD)/image.log 2>&1
 	magick $(TOP_BUILD)/routed.png -colors 16 PNG8:doc/images/mtr_top_routed.png
+
+# share of the M4 to M7 tracks used by the routed top, by tile and by region of the L
+TOP_USAGE_TITLE ?=
+
+top-usage-map: $(TOP_BUILD)/usage.png
+
+$(TOP_BUILD)/usage.png $(TOP_BUILD)/usage.txt &: $(TOP_BUILD)/final.def $(PARTITION_VIEWS)/mtr_link.lef scripts/usage_map.py
+	$(TOP_PIN) python3 scripts/usage_map.py --def $(TOP_BUILD)/final.def \
+		--tech-lef $(TOP_KIT)/lef/asap7_tech_1x_201209.lef --partition-lef $(PARTITION_VIEWS)/mtr_link.lef \
+		--image $(TOP_BUILD)/usage.png --table $(TOP_BUILD)/usage.txt $(if $(TOP_USAGE_TITLE),--title "$(TOP_USAGE_TITLE)")
 
 top-early: $(TOP_BUILD)/checks.ok
 	signoff run signoff/mtr_top.toml --early $(TOP_BUILD)/place.def
