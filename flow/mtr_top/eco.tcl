@@ -5,6 +5,9 @@ open_scenes route
 # Sign-off's extraction read the worst message path into link 3 about 10 ps slower than the
 # flow's own (runs 011 and 012), so the routed layout is mended up to 15 ps of setup slack.
 set eco_setup_margin 15
+# Flat timing read scan paths between the top's registers 1.4 ps worse at FF than the flow
+# did (release 1.1's first layout: +4.2 ps against +5.6 ps), so hold is mended up to 8 ps here.
+set eco_hold_margin 8
 
 # The route stage's extraction times the layout, since this session must not extract before
 # the database is saved.
@@ -19,7 +22,7 @@ foreach scene [sta::scenes] {
     if {[sta::time_sta_ui [sta::worst_slack_scene $scene max]] < $eco_setup_margin} {
         incr failing
     }
-    if {[sta::time_sta_ui [sta::worst_slack_scene $scene min]] < $hold_margin} {
+    if {[sta::time_sta_ui [sta::worst_slack_scene $scene min]] < $eco_hold_margin} {
         incr failing
     }
 }
@@ -58,7 +61,7 @@ remove_fillers
 global_route -start_incremental
 repair_limits
 repair_setup $eco_setup_margin
-repair_hold $hold_margin
+repair_hold $eco_hold_margin
 detailed_placement
 filler_placement [concat $decap_masters $filler_masters]
 global_connect

@@ -59,12 +59,17 @@ proc need_places {what pins length layer} {
 # Link 1 and the TAP enter on the west edge level with the spine. Link 0's pins stand on the
 # same edge beside its own partition, from the spine up, because M4 has too few places level
 # with the spine for both links. Links 2 to 7 enter on the south edge under their partitions.
+# Link 1 takes the south part of the spine's height, so that its wires run east below link 0's,
+# which turn out of the west strip along the spine's north side.
 lassign [span 2] - - - south_top
 lassign [span 0] - north_bottom - north_top
 set tap_pins [ports {tck tms tdi tdo tdo_en trst_n bsr_capture bsr_shift bsr_update bsr_extest bsr_tdo}]
 need_places "west edge level with the spine" [concat [message_pins 1] $tap_pins] [expr {$north_bottom - $south_top}] \
     $pin_layers_horizontal
-set_io_pin_constraint -pin_names [message_pins 1] -region left:$south_top-$north_bottom -group
+set link1_top [expr {$south_top + $link1_pin_share * ($north_bottom - $south_top)}]
+need_places "west edge level with the spine, link 1" [message_pins 1] [expr {$link1_top - $south_top}] $pin_layers_horizontal
+need_places "west edge level with the spine, TAP" $tap_pins [expr {$north_bottom - $link1_top}] $pin_layers_horizontal
+set_io_pin_constraint -pin_names [message_pins 1] -region left:$south_top-$link1_top -group
 need_places "west edge beside link 0" [message_pins 0] [expr {$north_top - $north_bottom}] $pin_layers_horizontal
 set_io_pin_constraint -pin_names [message_pins 0] -region left:$north_bottom-$north_top -group
 foreach link {2 3 4 5 6 7} {
@@ -83,7 +88,7 @@ foreach link {0 1 2 3 4 5 6 7} {
 }
 
 # tap and the pad ring's boundary register controls on the west edge, level with the spine
-set_io_pin_constraint -pin_names $tap_pins -region left:$south_top-$north_bottom
+set_io_pin_constraint -pin_names $tap_pins -region left:$link1_top-$north_bottom
 
 # top scan chains on the north edge above the hub
 lassign [span 1] - - hub_west -

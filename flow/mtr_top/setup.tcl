@@ -42,6 +42,8 @@ set top_layer M7
 # pins
 set pin_layers_horizontal M4
 set pin_layers_vertical M5
+# share of the west edge level with the spine, from its south end, that link 1's pins take
+set link1_pin_share 0.6
 
 # scan
 set scan_chains 8
