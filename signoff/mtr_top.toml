@@ -126,11 +126,13 @@ scheme = "other"
 from = ["trst_n"]
 reason = "TAP reset: tms is held high while trst_n rises, so the controller stays in Test-Logic-Reset whichever tck edge sees the release; the release is bounded to one core period by the constraints"
 
+# The register that ends the chain follows the placement: u_reg_block's in release 1.0, the cfg
+# reset synchronizer's in release 1.1.
 [[crossing]]
 scheme = "static"
-from = ["u_reg_block.*"]
+from = ["u_cfg_reset_sync.stage2"]
 to = ["scan_out*"]
-reason = "a top chain that ends on a cfg_clk register: scan outputs are read by the tester in shift mode only, and are quiet at speed"
+reason = "the top chain that ends on a cfg_clk register: scan outputs are read by the tester in shift mode only, and are quiet at speed"
 
 [[allow]]
 what = "latch"
