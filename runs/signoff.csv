@@ -13,16 +13,16 @@ mtr_link,synth_cells,18703
 mtr_link,timed_endpoints,43639
 mtr_link,wire_length_um,208279
 mtr_top,bench_msgs_per_kcycle,4000
-mtr_top,cell_area_um2,3630.55
+mtr_top,cell_area_um2,3502.84
 mtr_top,core_area_um2,244552
 mtr_top,die_area_um2,248863
 mtr_top,excepted_endpoints,6164
 mtr_top,exceptions,20
-mtr_top,hold_slack_ns,0.004423
+mtr_top,hold_slack_ns,0.007175
 mtr_top,max_delays_ns,1.25
 mtr_top,period_ns,1.25
-mtr_top,power_mw,593.857
-mtr_top,setup_slack_ns,0.001028
+mtr_top,power_mw,593.407
+mtr_top,setup_slack_ns,0.138486
 mtr_top,synth_cells,16438
 mtr_top,timed_endpoints,48362
-mtr_top,wire_length_um,615902
+mtr_top,wire_length_um,522648
