@@ -485,18 +485,56 @@ at 1 return the pins to their functional drive even if ``tck`` stops after
 them.
 
 
-Release 1.0
+Release 1.1
 ===========
 
-Release 1.0 is the hand-off set that ``make handoff`` builds from a clean
-checkout of the release commit after ``make signoff``. Both levels passed the
-release run of sign-off on that build, with the locked limits, the die-area
-goals and the recorded figures judged. The set holds, for ``mtr_link`` and
-``mtr_top``, the GDS (the top with the partitions merged), the abstract, the
-final netlist, Liberty at SS, TT and FF, SPEF, one constraint file per mode,
-the chain list, the TAP instruction table with the pad ring's connection, the
-scan shift and memory test results on the final netlists, the read-back table
-and the manifest.
+Release 1.1 is the hand-off set that ``make handoff`` builds from a clean
+checkout of the release commit after ``make signoff``, as for release 1.0, and
+holds the same views. Neither the RTL nor the partition changed. The top's
+slot map changed so that no message wire runs over a partition: links 0 and 1
+stand in the north row, links 2 to 7 in the south row. The chip's floorplan
+must follow the top's new pin map and abstract.
+
+.. list-table:: Pins moved since release 1.0 (um from the die's southwest corner)
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - pins
+     - release 1.0
+     - release 1.1
+   * - ``msg0_*``
+     - west, y 222.0 to 259.1
+     - west, y 259.2 to 296.4, beside link 0's partition
+   * - ``msg1_*``
+     - south, x 44.8 to 82.0
+     - west, y 192.9 to 230.0, level with the spine
+   * - ``msg2_*``
+     - south, x 107.9 to 145.1
+     - south, x 39.9 to 77.1
+   * - ``msg3_*``
+     - south, x 145.1 to 169.9, on M7
+     - south, x 126.3 to 163.5, on M5
+   * - ``msg4_*`` to ``msg7_*``
+     - south, under each partition
+     - south, under each partition, 4.9 um further west
+   * - ``link_scan_*`` of link 1 (bits 31 to 16)
+     - south, x 20.2 to 83.5
+     - north, x 106.6 to 156.1
+   * - ``link_scan_*`` of link 2 (bits 47 to 32)
+     - south, x 106.4 to 156.1
+     - south, x 20.2 to 78.6
+   * - ``link_scan_*`` of link 3 (bits 63 to 48)
+     - north, x 106.6 to 156.1
+     - south, x 106.6 to 165.0
+   * - TAP and boundary-register pins
+     - west, y 217.6 to 218.6
+     - west, y 230.1 to 231.1
+
+The top's scan pins stay on the north edge above the hub, but ``scan_en``,
+``test_mode``, ``scan_out[0]`` and ``scan_out[2]`` to ``scan_out[4]`` moved
+by up to 0.4 um. The outline, the notch-edge pins, the port budgets, the grid
+and the bump points are unchanged. Release 1.0 still builds from its own
+commit, 913ea84, whose hand-off set keeps the old pin map.
 
 The chip team must plan for these limitations.
 
@@ -508,15 +546,24 @@ The chip team must plan for these limitations.
   macro models' own, so the drop figures are conservative.
 * Sign-off counts four surviving mutants. Three are proved equal to the RTL
   and the fourth is caught by a testbench run that sign-off cannot run.
-* The top's setup margin is +1.0 ps at SS on link 3's message inputs, and
-  flat hold is +0.1 ps at SS. Any change to the top's netlist or floorplan
-  needs a new layout and sign-off.
+* Link 1's message inputs are the longest route of the top, up to about
+  260 um from the west edge, and are timed against the partition's own
+  setup arcs, not the 100 ps of top wiring in the partition's budget. The
+  top keeps +138.5 ps of setup at SS on them in sign-off.
 * The top's Liberty views have no scan arcs. Shift and capture must be timed
   from the netlist, SPEF and constraints.
 * ``trst_n`` must be held low while the supplies come up (section Resets),
   and the pad ring's ``tck`` must stay within 5 ns of the block's (section
   Pad ring).
 * The IDCODE manufacturer field is 0x000 until the chip names its code.
+
+Release 1.0
+===========
+
+Release 1.0 is the hand-off set of commit 913ea84, with the pin map in the
+left column of the table above. Its top kept +1.0 ps of setup at SS on link
+3's message wires over link 2 and +0.1 ps of hold at SS in flat timing. Its
+other limitations are those listed for release 1.1.
 
 What the chip owns
 ==================
