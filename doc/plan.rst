@@ -1154,10 +1154,11 @@ columns and two rows, every one in R0.
 
 Links 2 to 7 enter on the south edge directly under their partitions. Links 0
 and 1 enter on the west edge. Link 1's pins and the TAP pins stand level with
-the spine, and link 1's wires run east along the spine to the partition's
-south edge, with repeaters in the spine. Link 0's pins stand beside its own
-partition, from the spine up, and its wires run down the west strip into the
-spine. The pins are therefore in link order round the southwest corner, and no
+the spine, link 1's in the south 60% of that edge, and link 1's wires run east
+along the spine's south side to the partition's south edge, with repeaters in
+the spine. Link 0's pins stand beside its own
+partition, from the spine up, and its wires run down the west strip and turn
+east along the spine's north side into the partition, above link 1's. The pins are therefore in link order round the southwest corner, and no
 message wire runs over a partition. The hub at the inner corner holds the
 top's own logic. The spine between the rows holds the record pipeline, the
 time-stamp and register-bus repeaters and the core clock trunk, and continues
@@ -1253,6 +1254,14 @@ each region and fails where a group does not fit.
      - 72.90 um
      - 759
      - 399, link 1 and the TAP
+   * - its south 60%, link 1
+     - 43.74 um
+     - 455
+     - 388
+   * - its north 40%, the TAP
+     - 29.16 um
+     - 303
+     - 11
    * - west edge beside link 0
      - 166.86 um
      - 1,738
