@@ -201,6 +201,22 @@ router's markers at the end of detailed routing, and area the flow's design area
      - 0
      - 0
      - 108,657 um2
+   * - 014 release 1.1 slot map, first layout
+     - GDS, flow reports and flat timing
+     - +137.1 ps
+     - 0
+     - +4.2 ps
+     - 0
+     - 0
+     - 108,595 um2
+   * - 014 link 1's pins south of the TAP, hold mended to 8 ps
+     - GDS, whole sign-off ``top-014`` from a clean checkout (release)
+     - +138.5 ps
+     - 0
+     - +7.2 ps
+     - 0
+     - 0
+     - 108,529 um2
 
 Run 011's whole run ``top-011`` ended in SIGNOFF PASS with 28 checks passed: drop 1.75% VDD
 and 1.69% VSS, top clock skew 28.3 ps, clock-pin slew 41.5 ps, 593.9 mW, 25,306 placed cells
@@ -214,3 +230,9 @@ Run 013 laid the top out again for the boundary-scan TAP on the unchanged partit
 layout missed setup by 22.4 ps in sign-off on link 3's message wires over link 2; with those
 wires at twice the spacing, the release run ``top-013`` from a clean checkout ended in SIGNOFF
 PASS with 30 checks passed, beside ``link-013`` with 29 (record 013).
+
+Run 014 moved the top to release 1.1's slot map, with links 0 and 1 in the north row and no
+message wire over a partition, on the unchanged partition. At global route the worst setup went
+from -32.3 ps (release 1.0) to +133.0 ps. The first layout read flat hold at FF at +4.2 ps;
+with link 1's pins moved south of the TAP and hold mended to 8 ps in the ECO stage, the release
+run ``top-014`` from a clean checkout ended in SIGNOFF PASS beside ``link-014`` (record 014).
