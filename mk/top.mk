@@ -205,7 +205,7 @@ $(TOP_BUILD)/pins.def: $(TOP_BUILD)/pins.odb flow/mtr_top/pins_def.tcl
 	$(call top_stage,flow/mtr_top/pins_def.tcl,pins_def)
 
 check-floorplan-pins: $(TOP_BUILD)/pins.def
-	$(CHECK_FLOORPLAN) --level top --def $< --only pin_sides,pin_counts,orientation,grid,layers \
+	$(TOP_ENV) $(CHECK_FLOORPLAN) --level top --def $< --only pin_sides,pin_counts,orientation,grid,layers \
 		$(foreach lef,$(CELL_LEFS) $(PARTITION_VIEWS)/mtr_link.lef,--lef $(lef)) --settings flow/mtr_top/setup.tcl
 
 # The check is seen to fail on hand-written layouts that break one target each, and to pass on
