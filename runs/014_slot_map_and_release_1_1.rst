@@ -275,3 +275,13 @@ differed, so sign-off did not count the partitions' power and failed the levels 
 drop, levels, slack, placement and routing were run again beside the partition's release 1.0
 run, whose GDS is the same, and that run wrote ``runs/signoff.csv``. The release run of a clean
 checkout then judged everything together.
+
+The hand-off set was built in the release clone at 6f784eb (``runs/handoff_excerpt.rst``).
+CI's rehearsal of 6f784eb in a clean clone then failed in its layout part: the new check of
+the top's pins ran without the flow's environment, which the top's settings read for the
+partition's views. Commit 4b9bb9c gives the recipe that environment. Pulled into the release
+clone, it rebuilt no stage, but the KLayout technology file depends on ``mk/top.mk``, so the
+top's GDS was merged again with new date records. Sign-off's hash of the GDS no longer matched,
+and ``make handoff`` began a new sign-off run of the top, which was stopped. The GDS was put
+back from the hand-off set, whose copy carries the hash of ``top-014``; the set of 6f784eb
+stands as release 1.1's.

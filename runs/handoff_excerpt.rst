@@ -1,15 +1,13 @@
 ===============================
-Hand-off set of release 1.0
+Hand-off set of release 1.1
 ===============================
 
-The set was made by ``make handoff`` in the clean clone of the release run (record 013), after
-``make signoff SIGNOFF_ARGS=--release`` had built both levels and their sign-off runs
-``link-013`` and ``top-013`` had passed. The clone was then at commit 913ea84, whose stage keys
-equal those of the built commit 2720071, so nothing of the layouts was rebuilt. The target
-took 135 s on eleven cores, after a first attempt that stopped at the read-back table (see
-below). Before collection, each layout and view file that sign-off's report hashes was compared
-with the build folder and found equal. The lines below are copied from the set's
-``timing_readback.txt``, ``tests/summary.txt`` and ``MANIFEST.txt``.
+The set was made by ``make handoff HANDOFF_RUN="link-014 and top-014"`` in the clean clone of
+the release run (record 014), after ``make signoff SIGNOFF_ARGS=--release`` had built both
+levels and their sign-off runs ``link-014`` and ``top-014`` had passed. The clone was then at
+commit 6f784eb, which differs from the built commit 06955e8 in documents only; ``make
+layouts`` there ran no tool, and the target took 178 s on fifteen cores. The lines below are
+copied from the set's ``timing_readback.txt``, ``tests/summary.txt`` and ``MANIFEST.txt``.
 
 Read-back
 ---------
@@ -33,32 +31,23 @@ of sign-off's items ``CHECK/MODE/CORNER`` and ``output_CHECK/MODE/CORNER``.
    mtr_link  capture  FF       8987.3  8986.6   9001.1    9001.0     13.6  13.6     13.6      13.6
    mtr_link  mbist    SS         35.0    35.0     40.9      40.9     25.3  25.3     25.3      25.3
    mtr_link  mbist    FF        237.3   236.6    251.1     251.0     13.6  13.6     13.6      13.6
-   mtr_top   func     SS          1.3     1.3      1.4       1.0     14.1  14.1     14.1      14.1
-   mtr_top   func     FF        306.0   308.1    308.1     306.0      4.5   3.0      3.0       4.4
-   mtr_top   shift    SS       1022.0  1022.0   1022.0    1022.0     14.1  14.1     14.1      14.1
-   mtr_top   shift    FF       1140.6  1140.6   1140.5    1140.5      4.5   3.0      3.0       4.4
-   mtr_top   capture  SS       1022.0  1022.0   1022.0    1022.0     14.1  14.1     14.1      14.1
-   mtr_top   capture  FF       1140.6  1140.6   1140.5    1140.5      4.5   3.0      3.0       4.4
-   mtr_top   mbist    SS          1.3     1.3      1.4       1.0     14.1  14.1     14.1      14.1
-   mtr_top   mbist    FF        306.0   308.1    308.1     306.0      4.5   3.0      3.0       4.4
+   mtr_top   func     SS        139.0   139.0    139.1     138.5     17.2  17.2     17.1      17.1
+   mtr_top   func     FF        409.2   409.6    409.6     409.4      7.2   7.2      7.2       7.2
+   mtr_top   shift    SS       1014.1  1014.1   1014.0    1014.0     17.2  17.2     17.1      17.1
+   mtr_top   shift    FF       1138.8  1138.8   1138.8    1138.8      7.2   7.2      7.2       7.2
+   mtr_top   capture  SS       1014.1  1014.1   1014.0    1014.0     17.2  17.2     17.1      17.1
+   mtr_top   capture  FF       1138.8  1138.8   1138.8    1138.8      7.2   7.2      7.2       7.2
+   mtr_top   mbist    SS        139.0   139.0    139.1     138.5     17.2  17.2     17.1      17.1
+   mtr_top   mbist    FF        409.2   409.6    409.6     409.4      7.2   7.2      7.2       7.2
    ========  =======  ======  =======  ======  =======  ========  =======  ====  =======  ========
 
    gaps of more than 2.0 ps, reported and not judged:
    mtr_link shift FF: setup 9004.3 ps in OpenSTA, 9001.0 ps at sign-off
-   mtr_top func FF: setup 308.1 ps read back, 306.0 ps with the project's constraints
-   mtr_top func FF: setup 308.1 ps in OpenSTA, 306.0 ps at sign-off
-   mtr_top mbist FF: setup 308.1 ps read back, 306.0 ps with the project's constraints
-   mtr_top mbist FF: setup 308.1 ps in OpenSTA, 306.0 ps at sign-off
 
-The first attempt of the target, at commit 2720071, judged the flow's read-back against the
-project's constraints at both corners and failed on the top's functional and MBIST setup at
-FF (308.1 ps read back against 306.0 ps). The file is written at SS, and its port budgets
-count from the register nearest SS's mean clock arrival, which at FF sits about 2 ps off the
-mean. The target now judges that comparison at SS, where the file is written, and lists the
-FF gaps. At SS the written files time as the project's constraints within 0.1 ps. In shift
-mode OpenSTA reads the partition's setup 3.3 ps above sign-off, because it passes no clock
-edge through a clock gate whose test enable is constant (integration notes, section
-Constraints).
+The top's files now read back within 0.4 ps of the project's constraints at FF too (release
+1.0: 2.1 ps on its functional setup). In shift mode OpenSTA still reads the partition's setup
+3.3 ps above sign-off, because it passes no clock edge through a clock gate whose test enable
+is constant (integration notes, section Constraints).
 
 Tests
 -----
@@ -77,26 +66,25 @@ The head and the top's lines of ``MANIFEST.txt`` (the partition's and the shared
 lines are left out here)::
 
    # hand-off set of mtr_link and mtr_top, written by make handoff
-   commit 913ea84735c302f112b26d7222c341f5a9de9044 clean (/work/rel)
-   build /var/cache/mtr-rel-build
-   sign-off mtr_link /var/cache/mtr-rel-build/signoff/mtr_link SIGNOFF PASS 2026-12-26 02:30 UTC report sha256 9244193feec6b9bfed38e34f5e503eaec95d6abd8b1c52ae2641b4c2ef96d9e1
-   sign-off mtr_top /var/cache/mtr-rel-build/signoff/mtr_top SIGNOFF PASS 2026-12-26 03:42 UTC report sha256 40079ff80fc752b2c7fc7781d1f15c8d3a8b399f0dcd15a90c5707bd5d770118
-   run build/signoff/mtr_link and build/signoff/mtr_top
-   written 2026-12-26 03:50 UTC
+   commit 6f784eb75ce37bc685880399665cdfc59919dd7c clean
+   build build
+   sign-off mtr_link build/signoff/mtr_link SIGNOFF PASS 2026-12-26 09:27 UTC report sha256 56bd6ffc358df3761b07813f92a1f610e45b10da6f78b0d08014618f6370b238
+   sign-off mtr_top build/signoff/mtr_top SIGNOFF PASS 2026-12-26 10:45 UTC report sha256 f64e47be885bea9d137a9b9a4d9ef385b1e9ddad6c3481552d722ecccb48b589
+   run link-014 and top-014
+   written 2026-12-26 11:04 UTC
 
    # bytes sha256 file
-   111968560 4fc08d9a6ddf3de106d277ddf695eed5b23667e1d0954fc98f351ef5c08c99e1 mtr_top/mtr_top.gds
-   604618 c5efeb978da7dcc86cbeeb9784b3b2665bc36e32444b90acb4a2c341b6c3f459 mtr_top/mtr_top.lef
-   3757522 73f78bc5ca8c8dcea662e523db6629d72155f8d4474291b0f51dbf87afe4d109 mtr_top/mtr_top.v
-   8412753 890643dfe33be25a71dfae15db90a75bd4affdb722ca92ba54605f53c5c79a61 mtr_top/mtr_top_FF.lib
-   50248221 0c64a8d84984cd82dedc2fe162f9c6f66533977acbd4005184b76c62e12b7c61 mtr_top/mtr_top_FF.spef
-   8408399 5dc719bb7a15102add8c8d31b9045ffcbaabf033dd67402120f3485e3409089c mtr_top/mtr_top_SS.lib
-   50248221 0c64a8d84984cd82dedc2fe162f9c6f66533977acbd4005184b76c62e12b7c61 mtr_top/mtr_top_SS.spef
-   8417103 271050c47ac0d9de9952502adb5700ad28dc92fe76665ba8abf402a6175320ea mtr_top/mtr_top_TT.lib
-   50248221 0c64a8d84984cd82dedc2fe162f9c6f66533977acbd4005184b76c62e12b7c61 mtr_top/mtr_top_TT.spef
-   1702081 4f9a3b9bb7c9683c8ad90963a3e2392d655bca8324d8085cf94bf5ecf30af10e mtr_top/mtr_top_capture.sdc
-   230405 54c90e19af9ad1b7495a2efa1c722663459f31eb2ae891a848e9bc8c01cec6cc mtr_top/mtr_top_chains.txt
-   1700123 e45032e37c47d4dbe76ca180d7934326c7018f7ae6b4f28b04e0d67c9179eaf8 mtr_top/mtr_top_func.sdc
-   1700123 e45032e37c47d4dbe76ca180d7934326c7018f7ae6b4f28b04e0d67c9179eaf8 mtr_top/mtr_top_mbist.sdc
-   1702081 a23c9aae2f48bfc2e87c96ddcc5f14e23d9b630ba0fae0501c8f9e545ab0ef0f mtr_top/mtr_top_shift.sdc
-
+   109343552 bcc4792d05913a4d56373a5803a56dcb586f1516b537ca6e43fff49c3057b436 mtr_top/mtr_top.gds
+   604612 49f1d3bc61303754f6a8a71f5f7cefe3063c94d453bbc420d750b01b8ecf49db mtr_top/mtr_top.lef
+   3652094 f40b5cd2f34b1c3171ac10a730079a7c4452a2a53209f8ce89ad05bf3aa83ae3 mtr_top/mtr_top.v
+   8196651 57358ab2618d8620e2611018c87cdf5e50b4b00ccbadb471633830ec7af08fa3 mtr_top/mtr_top_FF.lib
+   46531706 fcb78c521082a7f9baf6fd85e37e14e04f1e3f46cb706d6ad421f8028cc42856 mtr_top/mtr_top_FF.spef
+   8198150 b2cf82fc18b4efc21a8e3c81c00518f9714a1d4a7ca31efae72a872aced72315 mtr_top/mtr_top_SS.lib
+   46531706 fcb78c521082a7f9baf6fd85e37e14e04f1e3f46cb706d6ad421f8028cc42856 mtr_top/mtr_top_SS.spef
+   8190728 05c519111c25a9b2e801ee7ede47f6ae5df8b61f385e2865f101781c0e1a667d mtr_top/mtr_top_TT.lib
+   46531706 fcb78c521082a7f9baf6fd85e37e14e04f1e3f46cb706d6ad421f8028cc42856 mtr_top/mtr_top_TT.spef
+   1829557 3c87795e83d8426e2202d1a7b5a0d295d9491c58ac359754d6c854b91a500b92 mtr_top/mtr_top_capture.sdc
+   230405 69fa93c48542ef02378c9b2693e0d5a9ac589f7908c1aa969a92065c1ab7a2b0 mtr_top/mtr_top_chains.txt
+   1827569 bec441d9022b8f832e76ae46a20f97fc0506acef6c3281edcb4f74a2b847dc98 mtr_top/mtr_top_func.sdc
+   1827569 bec441d9022b8f832e76ae46a20f97fc0506acef6c3281edcb4f74a2b847dc98 mtr_top/mtr_top_mbist.sdc
+   1829557 714555ae30bf01c9cf1a9c31a6c2f4beef766bbc7a552d8b65445cfbe286fece mtr_top/mtr_top_shift.sdc
