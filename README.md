@@ -123,7 +123,7 @@ pins held to their sides, link order and slot map, and `signoff run --early` on 
 every testbench run in the simulator (`make sim`, which adds `test=scan_hold`), the survivor
 proofs and the own checks on small broken inputs; and the four-state reset simulation with the
 TAP variants (`make sim4 sim4-variants sim-tap-variants`). A part that fails fails `make test`,
-and every part runs to its end. `.ci/run` in a clean clone of 4b9bb9c with an empty HOME, on all 15 cores of this machine with nothing else running, passed in 1,088 s for `make test` and 18 minutes in all (8,840 CPU seconds). The slowest part is the TAP variants on their one core (1,086 s); the function checks of the top took 884 s, of the partition 997 s, the layout part 722 s and the checks 676 s.
+and every part runs to its end. `.ci/run` in a clean clone of 4b9bb9c with an empty HOME, on all 15 cores of this machine with nothing else running, passed in 1,088 s for `make test` and 18 minutes in all (9,062 CPU seconds in its parts). The slowest part is the TAP variants on their one core (1,086 s); the function checks of the top took 884 s, of the partition 997 s, the layout part 722 s and the checks 676 s.
 
 | target | what it does |
 |---|---|
