@@ -10,7 +10,7 @@ LINK_SETUP := flow/lib/flow.tcl flow/mtr_link/setup.tcl $(LINK_SDC) tools/tools.
 LINK_CHAINS ?= $(if $(wildcard flow/lib/stitch.tcl),stitch,place)
 LINK_ENV = FLOW_BLOCK=mtr_link FLOW_BUILD=$(LINK_BUILD) FLOW_HOOKS=$(PNR_HOOKS) FLOW_INPUT=$(LINK_CHAINS)
 
-.PHONY: link link-synth link-floorplan link-macros link-grid link-pins link-scan link-place link-stitch link-clock \
+.PHONY: link link-synth link-floorplan link-macros link-grid link-pins link-scan link-place link-spares link-stitch link-clock \
 	link-groute link-route link-eco link-final link-gds link-checks link-views link-equiv link-image link-image-routed \
 	link-early FORCE
 FORCE:
@@ -76,8 +76,14 @@ $(LINK_BUILD)/place.key: $(LINK_BUILD)/scan.odb flow/lib/place.tcl $(LINK_SETUP)
 $(LINK_BUILD)/place.odb: $(LINK_BUILD)/place.key
 	$(call link_stage,flow/lib/place.tcl,place)
 
-# scan chains, clock tree
-$(LINK_BUILD)/stitch.key: $(LINK_BUILD)/place.odb flow/lib/stitch.tcl $(LINK_SETUP) FORCE
+# spare cells, scan chains, clock tree
+$(LINK_BUILD)/spares.key: $(LINK_BUILD)/place.odb flow/lib/spares.tcl $(LINK_SETUP) FORCE
+	$(link_key)
+
+$(LINK_BUILD)/spares.odb: $(LINK_BUILD)/spares.key
+	$(call link_stage,flow/lib/spares.tcl,spares)
+
+$(LINK_BUILD)/stitch.key: $(LINK_BUILD)/spares.odb flow/lib/stitch.tcl $(LINK_SETUP) FORCE
 	$(link_key)
 
 $(LINK_BUILD)/stitch.odb: $(LINK_BUILD)/stitch.key
@@ -113,7 +119,7 @@ $(LINK_BUILD)/checks.ok: $(LINK_BUILD)/checks.key
 	@cp $< $@
 
 # equivalence of the placed netlist with the RTL
-$(LINK_BUILD)/equiv.key: $(LINK_BUILD)/place.odb flow/lib/netlist.tcl $(EQUIV_SCRIPT) $(LINK_RTL) $(LINK_SETUP) FORCE
+$(LINK_BUILD)/equiv.key: $(LINK_BUILD)/spares.odb flow/lib/netlist.tcl $(EQUIV_SCRIPT) $(LINK_RTL) $(LINK_SETUP) FORCE
 	$(link_key)
 
 $(LINK_BUILD)/equiv.ok: $(LINK_BUILD)/equiv.key
@@ -185,6 +191,7 @@ link-grid: $(LINK_BUILD)/grid.odb
 link-pins: $(LINK_BUILD)/pins.odb
 link-scan: $(LINK_BUILD)/scan.odb
 link-place: $(LINK_BUILD)/place.odb
+link-spares: $(LINK_BUILD)/spares.odb
 link-stitch: $(LINK_BUILD)/stitch.odb
 link-clock: $(LINK_BUILD)/clock.odb
 link-groute: $(LINK_BUILD)/groute.odb

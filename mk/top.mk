@@ -18,7 +18,7 @@ TOP_CLOCK_FROM ?= stitch
 TOP_ENV = FLOW_BLOCK=mtr_top FLOW_BUILD=$(TOP_BUILD) FLOW_HOOKS=$(PNR_HOOKS) PARTITION_VIEWS=$(PARTITION_VIEWS) \
 	CLOCK_FROM=$(TOP_CLOCK_FROM) TOP_REPAIR=$(TOP_REPAIR)
 
-.PHONY: top top-links top-synth top-floorplan top-grid top-pins top-scan top-place top-stitch top-clock top-groute top-route \
+.PHONY: top top-links top-synth top-floorplan top-grid top-pins top-scan top-place top-spares top-stitch top-clock top-groute top-route \
 	top-eco top-final top-gds top-image top-usage-map top-checks top-early \
 	check-floorplan check-floorplan-link check-floorplan-top check-floorplan-pins check-floorplan-selftest
 
@@ -77,7 +77,13 @@ $(TOP_BUILD)/place.key: $(TOP_BUILD)/scan.odb flow/lib/place.tcl $(TOP_SETUP) FO
 $(TOP_BUILD)/place.odb: $(TOP_BUILD)/place.key
 	$(call top_stage,flow/lib/place.tcl,place)
 
-$(TOP_BUILD)/stitch.key: $(TOP_BUILD)/place.odb flow/lib/stitch.tcl $(TOP_SETUP) FORCE
+$(TOP_BUILD)/spares.key: $(TOP_BUILD)/place.odb flow/lib/spares.tcl $(TOP_SETUP) FORCE
+	$(top_key)
+
+$(TOP_BUILD)/spares.odb: $(TOP_BUILD)/spares.key
+	$(call top_stage,flow/lib/spares.tcl,spares)
+
+$(TOP_BUILD)/stitch.key: $(TOP_BUILD)/spares.odb flow/lib/stitch.tcl $(TOP_SETUP) FORCE
 	$(top_key)
 
 $(TOP_BUILD)/stitch.odb: $(TOP_BUILD)/stitch.key
@@ -152,6 +158,7 @@ top-grid: $(TOP_BUILD)/grid.odb
 top-pins: $(TOP_BUILD)/pins.odb
 top-scan: $(TOP_BUILD)/scan.odb
 top-place: $(TOP_BUILD)/place.odb
+top-spares: $(TOP_BUILD)/spares.odb
 top-stitch: $(TOP_BUILD)/stitch.odb
 top-clock: $(TOP_BUILD)/clock.odb
 top-groute: $(TOP_BUILD)/groute.odb

@@ -1,7 +1,7 @@
 source flow/lib/flow.tcl
-open_stage place
+open_stage spares
 
-# Netlist of the placed block for equivalence with the RTL, in a copy that is not saved.
+# Netlist of the placed block with its spares for equivalence with the RTL, in a copy that is not saved.
 # Scan inputs that are still open join scan enable, which the comparison holds at 0, so they
 # take no part in it. Scan outputs are left out, because the RTL ties them low.
 set chip [ord::get_db_block]

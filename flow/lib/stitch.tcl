@@ -1,5 +1,5 @@
 source flow/lib/flow.tcl
-open_stage place
+open_stage spares
 
 proc clock_root {pin} {
     set net [$pin getNet]

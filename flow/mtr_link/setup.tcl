@@ -59,3 +59,17 @@ set clock_slew 60
 set macro_clock_buffer BUFx16f_ASAP7_75t_R
 set hold_margin 10
 set test_ports {scan_en test_mode}
+
+# spare cells
+# A cluster holds these cells in this order, then the function's own scan flop, all in the
+# threshold most of the function uses. Bands of clusters stand a pitch apart over the rows
+# between the macro columns, and each free stretch of a band gets clusters at most a pitch
+# apart, so that the pockets beside the FIFO get one each.
+set spare_flavour ASAP7_75t_R
+set spare_cells {inv0 INVx2 inv1 INVx2 nand0 NAND2xp5 nand1 NAND2xp5 nor0 NOR2xp33 nor1 NOR2xp33
+    aoi22 AOI22xp5 oai22 OAI22xp5 ao22 AO22x1 xor XOR2xp5 buf BUFx4 tie TIELOx1}
+set spare_flop SDFHx1
+# name, kind, edges (west south east north), pitch and reach in um
+set spare_regions {
+    {rows rows {{core west} {core south} {core east} {core north}} 21 20}
+}

@@ -94,3 +94,32 @@ foreach vt {R L SL} {
         lappend decap_masters DECAPx${size}_ASAP7_75t_$vt
     }
 }
+
+# spare cells
+# As in the partition. The cluster nearest the TAP's flops takes one tck flop of each edge in
+# place of its scan flop, and strips take a cluster a pitch along their centre line, without
+# a flop. A region's edges name the core, a partition or the die's inner corner (notch), and
+# a cell belongs to the first region that holds it. Strips are reached within their bar plus
+# half their width, and channels hold no cluster.
+set spare_flavour ASAP7_75t_R
+set spare_cells {inv0 INVx2 inv1 INVx2 nand0 NAND2xp5 nand1 NAND2xp5 nor0 NOR2xp33 nor1 NOR2xp33
+    aoi22 AOI22xp5 oai22 OAI22xp5 ao22 AO22x1 xor XOR2xp5 buf BUFx4 tie TIELOx1}
+set spare_flop SDFHx1
+set spare_tck_flop DFFHQNx1
+set spare_tck_clock tck
+set spare_tap_pattern {^u_tap\.}
+set spare_regions {
+    {hub hub {{u_link1 east} {u_link1 south} {notch x} {core north}} 21 20}
+    {north_strip strip {{core west} {u_link0 north} {u_link1 east} {core north}} 40 20}
+    {west_strip strip {{core west} {core south} {u_link0 west} {core north}} 40 20}
+    {south_strip strip {{core west} {core south} {core east} {u_link2 south}} 40 20}
+    {east_strip strip {{u_link7 east} {core south} {core east} {notch y}} 40 20}
+    {channel_0_1 channel {{u_link0 east} {u_link0 south} {u_link1 west} {u_link0 north}} 0 -}
+    {channel_2_3 channel {{u_link2 east} {u_link2 south} {u_link3 west} {u_link2 north}} 0 -}
+    {channel_3_4 channel {{u_link3 east} {u_link3 south} {u_link4 west} {u_link3 north}} 0 -}
+    {channel_4_5 channel {{u_link4 east} {u_link4 south} {u_link5 west} {u_link4 north}} 0 -}
+    {channel_5_6 channel {{u_link5 east} {u_link5 south} {u_link6 west} {u_link5 north}} 0 -}
+    {channel_6_7 channel {{u_link6 east} {u_link6 south} {u_link7 west} {u_link6 north}} 0 -}
+    {notch_strip notch {{notch x} {u_link7 north} {u_link7 east} {notch y}} 21 20}
+    {spine spine {{u_link2 west} {u_link2 north} {notch x} {u_link0 south}} 21 20}
+}
