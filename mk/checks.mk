@@ -133,6 +133,48 @@ check-over-partitions-selftest:
 	@grep -h '^total\|^message\|over partitions' $(OVER_SELFTEST)/other.txt $(OVER_SELFTEST)/message.txt
 	@echo "nets over partitions: a time-stamp wire over a partition passes, a message wire fails"
 
+# spare cells against their plan
+# The placed partition is read from stitch.def, which the stitch stage writes beside
+# stitch.odb, so that its spare flops are already on their chains.
+SPARES_DIR := $(CHECKS_BUILD)/spares
+SPARES_SELFTEST := $(CHECKS_BUILD)/spares-selftest
+SPARES_LEFS = $(foreach vt,R L SL,--lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+SPARES_LINK_PLAN ?= $(BUILD)/mtr_link/spares.txt
+SPARES_LINK_CHAINS ?= $(BUILD)/mtr_link/chains.txt
+SPARES_LINK_DEF ?= $(BUILD)/mtr_link/final.def
+SPARES_LINK_PLACED_DEF ?= $(BUILD)/mtr_link/stitch.def
+SPARES_TOP_PLAN ?= $(BUILD)/mtr_top/spares.txt
+SPARES_TOP_CHAINS ?= $(BUILD)/mtr_top/chains.txt
+SPARES_TOP_DEF ?= $(BUILD)/mtr_top/final.def
+
+.PHONY: check-spares check-spares-link-placed check-spares-selftest
+
+# name plan chains def
+define spares_check
+$(CHECK_PIN) python3 scripts/check_spares.py $(SPARES_LEFS) --plan $(2) --chains $(3) --def $(4) \
+	--report $(SPARES_DIR)/$(1).txt --list $(SPARES_DIR)/$(1).tsv
+endef
+
+check-spares:
+	$(call need_files,$(SPARES_LINK_PLAN) $(SPARES_LINK_CHAINS) $(SPARES_LINK_DEF) $(SPARES_TOP_PLAN) \
+		$(SPARES_TOP_CHAINS) $(SPARES_TOP_DEF))
+	@mkdir -p $(SPARES_DIR)
+	@failed=0; \
+	$(call spares_check,mtr_link,$(SPARES_LINK_PLAN),$(SPARES_LINK_CHAINS),$(SPARES_LINK_DEF)) || failed=1; \
+	$(call spares_check,mtr_top,$(SPARES_TOP_PLAN),$(SPARES_TOP_CHAINS),$(SPARES_TOP_DEF)) || failed=1; \
+	exit $$failed
+
+check-spares-link-placed: $(BUILD)/mtr_link/stitch.odb
+	$(call need_files,$(SPARES_LINK_PLAN) $(SPARES_LINK_CHAINS) $(SPARES_LINK_PLACED_DEF))
+	@mkdir -p $(SPARES_DIR)
+	$(call spares_check,mtr_link_placed,$(SPARES_LINK_PLAN),$(SPARES_LINK_CHAINS),$(SPARES_LINK_PLACED_DEF))
+
+# A clean generated level must pass, and copies with a cluster taken out of each kind of
+# region, a loaded output, an untied input or a flop off its chain or clock must fail.
+check-spares-selftest:
+	@rm -rf $(SPARES_SELFTEST)
+	$(CHECK_PIN) python3 scripts/spares_selftest.py $(SPARES_SELFTEST) $(SPARES_LEFS)
+
 # self-tests: each broken input must fail on its fault
 OWN_SELFTEST := $(CHECKS_BUILD)/selftest
 CASES := tests/cases

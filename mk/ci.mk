@@ -80,4 +80,5 @@ ci-top-early: link-views top-synth check-floorplan-pins
 test-formal: prove-survivors prove-survivors-selftest
 
 # the own checks on small broken inputs
-test-selftests: check-floorplan-selftest check-own-selftest check-over-partitions-selftest
+test-selftests: check-floorplan-selftest check-own-selftest check-over-partitions-selftest \
+	check-spares-selftest
