@@ -32,6 +32,7 @@ handoff-set:
 	@rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)
 	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
 	$(HANDOFF_SCRIPT) collect --build $(HANDOFF_BUILD) --signoff-link $(FINAL_LINK) --signoff-top $(FINAL_TOP)
+	$(HANDOFF_SCRIPT) spares --build $(HANDOFF_BUILD)
 	$(MAKE) -j $(HANDOFF_JOBS) handoff-constraints
 	$(HANDOFF_SCRIPT) check-sdc
 	$(MAKE) -j $(HANDOFF_JOBS) handoff-readback
@@ -90,8 +91,8 @@ $(HANDOFF_WORK)/opensta.%.tsv:
 
 # Each check of the set is seen to fail on an input that breaks it: a constraint file that
 # sources sign-off's SDC procedures, one without its setup uncertainty, a port of the specification that the
-# netlist lacks, a failed scan run and a layout that is not the one sign-off judged. It needs
-# a set made before.
+# netlist lacks, a failed scan run, a layout that is not the one sign-off judged and a top
+# with an untied spare input. It needs a set made before.
 HANDOFF_SELFTEST := $(BUILD)/handoff-selftest
 HANDOFF_CASE = python3 scripts/handoff.py --set $(HANDOFF_SELFTEST)/set
 
@@ -121,5 +122,13 @@ handoff-selftest:
 	$(call handoff_expect_failure,$(HANDOFF_CASE) tests --scan tests/cases/handoff_scan --mbist none,scan,no SCAN PASS)
 	$(call handoff_expect_failure,$(HANDOFF_CASE) collect --build $(HANDOFF_BUILD) --signoff-link tests/cases/handoff_report \
 		--signoff-top $(FINAL_TOP),report,differs from the file that sign-off judged)
+	python3 scripts/spares_selftest.py $(HANDOFF_SELFTEST)/spare-cases > $(HANDOFF_SELFTEST)/spare-cases.txt
+	@for level in mtr_link:clean mtr_top:untied_input; do \
+	  mkdir -p $(HANDOFF_SELFTEST)/spare-build/$${level%:*}; \
+	  cp $(HANDOFF_SELFTEST)/spare-cases/$${level#*:}/spares.txt $(HANDOFF_SELFTEST)/spare-cases/$${level#*:}/chains.txt \
+	    $(HANDOFF_SELFTEST)/spare-build/$${level%:*}; \
+	  cp $(HANDOFF_SELFTEST)/spare-cases/$${level#*:}/layout.def $(HANDOFF_SELFTEST)/spare-build/$${level%:*}/final.def; \
+	done
+	$(call handoff_expect_failure,$(HANDOFF_CASE) spares --build $(HANDOFF_SELFTEST)/spare-build,spares,the spare check fails on mtr_top)
 	@grep -h 'hand-off' $(HANDOFF_SELFTEST)/*.txt
-	@echo "hand-off set: 5 broken inputs fail on their fault"
+	@echo "hand-off set: 6 broken inputs fail on their fault"

@@ -7,6 +7,7 @@ import re
 import shutil
 import subprocess
 import sys
+from collections import Counter
 from pathlib import Path
 
 LEVELS = ("mtr_link", "mtr_top")
@@ -87,6 +88,45 @@ def collect(args):
         target.parent.mkdir(parents=True, exist_ok=True)
         shutil.copyfile(need(source), target)
     print(f"copied {len(set_files(build, signoff))} files into {out}")
+
+
+# spare list of each level, as placed in its final layout
+
+SPARE_CHECK = Path(__file__).resolve().parent / "check_spares.py"
+
+
+def spares(args):
+    build = Path(args.build)
+    out = Path(args.set) / "spares"
+    out.mkdir(parents=True, exist_ok=True)
+    failed = []
+    for level in LEVELS:
+        folder = build / level
+        result = subprocess.run([sys.executable, str(SPARE_CHECK), "--plan", str(need(folder / "spares.txt")),
+                                 "--chains", str(need(folder / "chains.txt")), "--def", str(need(folder / "final.def")),
+                                 "--list", str(out / f"{level}.tsv")], capture_output=True, text=True)
+        lines = (result.stdout + result.stderr).strip().splitlines()
+        print("\n".join(lines) if result.returncode else lines[-1])
+        if result.returncode:
+            failed.append(level)
+    if failed:
+        shutil.rmtree(out)
+        raise Failure(f"the spare check fails on {' and '.join(failed)}, so the set gets no spare list")
+    for level in LEVELS:
+        print(spare_counts(out / f"{level}.tsv", level))
+
+
+def spare_counts(path, level):
+    rows = [line.split("\t") for line in need(path).read_text().splitlines()]
+    header, rows = rows[0], rows[1:]
+    if header[-1] != "role" or not rows or any(len(row) != len(header) for row in rows):
+        raise Failure(f"{path}: not a spare list")
+    role = {name: index for index, name in enumerate(header)}
+    roles = Counter(row[role["role"]] for row in rows)
+    clocks = Counter(f"{row[role['clock']]} {row[role['edge']]}" for row in rows if row[role["clock"]] != "-")
+    return (f"spare list spares/{level}.tsv: {len(rows)} cells ("
+            + ", ".join(f"{name} {count}" for name, count in sorted(roles.items())) + "), flops by clock: "
+            + ", ".join(f"{name} {count}" for name, count in sorted(clocks.items())))
 
 
 # written constraints
@@ -385,6 +425,8 @@ def manifest(args):
         lines.append(f"sign-off {level} {shown(folder)} SIGNOFF {verdict} {stamp:%Y-%m-%d %H:%M} UTC "
                      f"report sha256 {sha256(report)}")
     lines.append(f"run {args.run_label}")
+    for level in LEVELS:
+        lines.append(spare_counts(out / "spares" / f"{level}.tsv", level))
     lines.append(f"written {datetime.datetime.now(datetime.timezone.utc):%Y-%m-%d %H:%M} UTC")
     lines.append("")
     lines.append("# bytes sha256 file")
@@ -397,7 +439,7 @@ def manifest(args):
 
 def main():
     parser = argparse.ArgumentParser(description="Assemble and check the hand-off set of both levels.")
-    parser.add_argument("step", choices=["collect", "check-sdc", "tests", "tap", "table", "manifest"])
+    parser.add_argument("step", choices=["collect", "spares", "check-sdc", "tests", "tap", "table", "manifest"])
     parser.add_argument("--set", required=True, help="folder of the hand-off set")
     parser.add_argument("--build", help="build folder with the final layouts and views")
     parser.add_argument("--signoff-link", help="sign-off run folder of mtr_link")
@@ -411,7 +453,7 @@ def main():
     parser.add_argument("--tolerance", type=float, default=2.0,
                         help="largest gap in ps between the read-back and the project's constraints")
     args = parser.parse_args()
-    steps = {"collect": collect, "check-sdc": check_sdc, "tests": tests, "tap": tap, "table": table,
+    steps = {"collect": collect, "spares": spares, "check-sdc": check_sdc, "tests": tests, "tap": tap, "table": table,
              "manifest": manifest}
     try:
         steps[args.step](args)
