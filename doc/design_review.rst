@@ -311,3 +311,70 @@ with its wire, pin and timing budgets recomputed. R24 and R25 were found.
      - the top's timing of each link's message inputs (``make top-links``)
        and flat timing (``links.txt`` of every mode and corner); figures in
        the run record of release 1.1
+
+The spare cells of release 1.2 were read against the requirements, the plan
+and both levels as built, with the cluster size, the partition's cost, the
+top's cell ceiling and the reach of every region recomputed. R26 to R29 were
+found.
+
+.. list-table:: Findings on the spare cells of release 1.2
+   :header-rows: 1
+   :widths: 5 8 32 33 22
+
+   * - no.
+     - severity
+     - failing case
+     - resolution
+     - covered by
+   * - R26
+     - high
+     - With the spare flip-flops kept off the chains and their scan input
+       tied, the stitching step stops on a scan input that already has a
+       net, and once a fix uses a spare as a sticky bit the chip holds a
+       register that scan can neither load nor read.
+     - Each spare flip-flop is the function's scan flip-flop, data input
+       tied low and scan enable on the scan enable of the flip-flops around
+       it, and is stitched by placement with the others. A fix rewires only
+       its data input and its output, so the chains keep their length and
+       order.
+     - the chain lists of both levels (partition 16 chains of 316 to 317,
+       top 8 of 505); the scan shift simulation of both final netlists;
+       ``make check-spares`` (every scanned spare on a chain)
+   * - R27
+     - medium
+     - A fix in the register block needs a cfg register, but a spare on a
+       core clock leaf would need its leaf cut and the cfg clock routed to
+       an unbalanced sink, about 10 ps late against +7.2 ps of hold at FF.
+       A falling-edge TAP stage has no spare at all.
+     - A spare flip-flop takes the clock of the function flip-flop nearest
+       to it, so the clusters beside the register block get a cfg clock
+       flip-flop on the cfg part of the chains. The cluster nearest the
+       TAP's flip-flops takes one tck flip-flop of each edge, unscanned.
+       Every spare flip-flop joins its clock net before the tree is built.
+     - the spare list by clock in the hand-off set; ``make check-spares``
+       (each spare flip-flop traced to its planned clock and edge); the
+       top's sign-off timing and flat timing with the spares on their trees
+   * - R28
+     - medium
+     - With every function cell held within 20 um of a cluster, strip
+       clusters every 40 um leave a repeater halfway between two of them
+       and against a halo of the 27.54 um north strip about 32.7 um away,
+       and a channel's 3.62 um between halos cannot hold a 4.8 um cluster,
+       so the check fails by construction.
+     - Reach is set by region, and the insertion and the check read the
+       same table: 20 um over the partition's rows, the hub, the spine and
+       the notch strip, 20 um plus half the strip's width in a strip, whose
+       clusters carry no flip-flop. Channels hold no cluster and their
+       reach is reported without a bar.
+     - ``make check-spares`` on both routed levels, and its self-test,
+       which fails on a cluster taken out of each kind of region
+   * - R29
+     - low
+     - A fixed 3 x 8 grid at a 20.3 um pitch puts the centre column's two
+       north clusters inside the FIFO's halo, leaving 22, and a cell at the
+       halo's corner is 21.5 um from the nearest cluster's centre.
+     - Reach is measured to a cluster's nearest edge, and clusters follow
+       the free rows: each band's row is split by the halos, and each
+       stretch gets clusters at most a pitch apart, one in each pocket
+       beside the FIFO.
+     - the partition's reach in ``make check-spares``

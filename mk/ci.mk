@@ -61,10 +61,10 @@ test-link-function:
 test-top-function:
 	signoff run signoff/mtr_top.toml --only lock,design,bench,coverage,mutants -j $(CI_TOP_JOBS) --out $(CI_DIR)/top-function
 
-# The partition through global placement with its failure checks, equivalence of that netlist
-# with the RTL, and the floorplan and scan targets. Its chains are stitched only later.
+# The partition through global placement with its failure checks, its spare cells and chains,
+# equivalence of that netlist with the RTL, and the floorplan and scan targets.
 test-flow: CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --before-stitch
-test-flow: link-checks link-equiv check-floorplan-link
+test-flow: link-checks link-equiv check-floorplan-link check-spares-link-placed
 
 # constraints and taps of every level before routing; the top reads the partition's views
 CI_EARLY_JOBS ?= 4

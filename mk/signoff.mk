@@ -18,6 +18,7 @@ SIGNOFF_STEPS := \
 	"$(MAKE) check-floorplan-link CHECK_FLOORPLAN='python3 scripts/check_floorplan.py --before-stitch'" \
 	"$(MAKE) check-floorplan-top" \
 	"$(MAKE) check-over-partitions" \
+	"$(MAKE) check-spares" \
 	"$(MAKE) check-link-keys"
 
 .PHONY: signoff layouts
