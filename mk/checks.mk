@@ -213,3 +213,11 @@ check-own-selftest:
 	$(call expect_fault,$(TARGETS_CHECK) --only clock_slew --constraints $(CASES)/own_targets_clock_slew.sdc,targets_clock_slew,limit clock-path slew)
 	@grep -h 'FAIL  \|skip  ' $(OWN_SELFTEST)/targets_*.txt
 	@echo "own checks: 2 inputs pass, 9 broken ones fail on their fault"
+
+# spare cells' share of each level's power, from sign-off's power per instance; a top's table
+# holds its own cells, the partitions' power aside
+.PHONY: report-spare-power
+report-spare-power:
+	@mkdir -p $(CHECKS_BUILD)
+	python3 scripts/spare_power.py --level mtr_link $(FINAL_LINK)/power/instances.tsv \
+		--level mtr_top $(FINAL_TOP)/power/instances.tsv --report $(CHECKS_BUILD)/spare_power.txt

@@ -19,6 +19,7 @@ SIGNOFF_STEPS := \
 	"$(MAKE) check-floorplan-top" \
 	"$(MAKE) check-over-partitions" \
 	"$(MAKE) check-spares" \
+	"$(MAKE) report-spare-power" \
 	"$(MAKE) check-link-keys"
 
 .PHONY: signoff layouts
