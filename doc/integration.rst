@@ -252,6 +252,8 @@ runs ``link-012`` and ``top-012`` the set took 6 to 8 minutes on four cores.
      - constraints of ``func``, ``shift``, ``capture`` and ``mbist``
    * - ``LEVEL/LEVEL_chains.txt``
      - chain list in the format of section Chain list
+   * - ``spares/mtr_link.tsv``, ``spares/mtr_top.tsv``
+     - spare list of each level (section Spare cells)
    * - ``tap_instructions.txt``
      - TAP instructions and the TAP's ports at the pad ring
    * - ``tests/``
@@ -371,18 +373,20 @@ is not on the chains, so the TAP can be used between scan loads. Chain *c* of pa
      - lockup latches
    * - partition
      - 16
-     - 315 to 316
-     - 5,043 on ``core_clk``
+     - 316 to 317
+     - 5,065 on ``core_clk``, of which 22 are spares
      - none
    * - top
      - 8
-     - 489 to 490
-     - 3,913, of which 3,753 on ``core_clk`` and 160 on ``cfg_clk``
-     - one, on chain 0, from ``core_clk`` to ``cfg_clk``
+     - 505
+     - 4,040, of which 3,877 on ``core_clk`` and 163 on ``cfg_clk``, with
+       124 and 3 spares
+     - one, on chain 2, from ``core_clk`` to ``cfg_clk``
 
-The chains are stitched by placement after global placement. The figures are
-from the chain lists that the stitch stage wrote on the placed databases of
-the two levels.
+The chains are stitched by placement after global placement, with the spare
+scan flops among the function's (section Spare cells). The figures are from
+the chain lists that the stitch stage of run 015 wrote on the placed databases
+of the two levels.
 
 Chain list
 ~~~~~~~~~~
@@ -483,6 +487,82 @@ section Boundary register budgets. Within the block the instruction and every
 update stage change on the falling edge, so five ``tck`` cycles with ``tms``
 at 1 return the pins to their functional drive even if ``tck`` stops after
 them.
+
+
+Spare cells
+===========
+
+Both levels carry clusters of spare cells in their base layers, so that a
+small change of function can be made in the metal and via layers alone. The
+clusters, their cells and the reach bar of each region are given in the
+specification, section Spare cells. Every combinational spare has its inputs
+on its cluster's tie-low cell and its output unloaded. Every spare flop on
+``core_clk`` or ``cfg_clk`` is a scan flop on a chain, with its ``D`` tied
+low, and the two ``tck`` spares at the top are unscanned.
+
+Spare list
+----------
+
+The hand-off set holds each level's spare list, ``spares/mtr_link.tsv`` and
+``spares/mtr_top.tsv``. The project's spare check (``make check-spares``)
+writes them from the final layouts, and only when it passes on both levels.
+Each list is tab-separated, with a header line and one line for each spare
+cell.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - column
+     - contents
+   * - ``name``
+     - instance, ``spare_`` with the cluster's index and the cell's name
+       (``spare_12_nand0``)
+   * - ``cell``
+     - master
+   * - ``clock``, ``edge``
+     - clock port and edge (``rise`` or ``fall``) of a flop, ``-`` for other
+       cells
+   * - ``x``, ``y``
+     - lower-left corner of the placed cell as in the DEF, in um from the
+       level's origin
+   * - ``orientation``
+     - DEF orientation
+   * - ``level``
+     - ``mtr_link`` or ``mtr_top``
+   * - ``cluster``
+     - cluster index
+   * - ``region``
+     - region of the cluster, as named in the specification
+   * - ``role``
+     - ``comb``, ``tie``, ``flop`` (scanned) or ``flop_unscanned``
+
+In run 015 the spare check listed 286 cells in the partition (22 clusters,
+22 flops on ``core_clk``) and 2,097 at the top (164 clusters, 124 flops on
+``core_clk``, 3 on ``cfg_clk`` and one ``tck`` flop of each edge).
+
+Metal-only fixes
+----------------
+
+A fix may change M1 to M6 and the vias between them in the partition, and M1
+to M7 and the vias between them at the top. The power grid, the layers below
+M1 and the filler cells stay as they are. The eight partitions are one
+layout, so a fix in ``mtr_link`` changes all of them.
+
+A fix is planned from the list. A whole cluster is chosen near the logic to
+change, within the reach bar of its region. A spare's input is cut from the
+cluster's tie net (``spare_``\ *n*\ ``_tie_low``) and wired to its new
+driver, and its output is wired to its loads. Inputs that the fix does not
+need stay on the tie. A spare flop is used by rewiring its ``D`` and loading
+its ``QN``, which carries the complement of the stored bit. Its ``SI``,
+``SE`` and ``CLK`` stay as they are, and ``QN`` still feeds the next scan
+input of its chain. The fixed level must then pass the spare check and
+sign-off again. A used spare is no longer a spare, so the level's spare plan
+(``spares.txt``, which the check reads) and the list must be updated with the
+fix.
+
+A metal-only fix must not move or resize a cell, add a cell, change the order
+or length of a chain, or change the clock of a ``tck`` spare.
 
 
 Release 1.1

@@ -974,6 +974,32 @@ within one flip-flop at each level. A lockup latch is placed wherever a chain
 passes from one clock tree to another, which at the top includes every step
 between ``core_clk`` and ``cfg_clk``. The TCK domain is not scanned.
 
+The spare flip-flops on ``core_clk`` and ``cfg_clk`` are scan flip-flops and
+are stitched by placement with the function's (section Spare cells). The two
+``tck`` spares at the top are not scanned, like the TAP. Run 015 stitched the
+chains below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 18 40 18
+
+   * - level
+     - chains
+     - flip-flops a chain
+     - scan flip-flops
+     - lockup latches
+   * - partition
+     - 16
+     - 316 to 317
+     - 5,065 on ``core_clk``: 5,043 of the function and 22 spares
+     - none
+   * - top
+     - 8
+     - 505
+     - 4,040: 3,913 of the function and 127 spares, of which 124 on
+       ``core_clk`` and 3 on ``cfg_clk``
+     - one
+
 The scan ports exist in the RTL. The RTL drives ``scan_out`` to 0 and leaves
 ``scan_in`` unread, the layout stitches the chains, and the equivalence check
 lists the scan ports as inserted. Partition chain *c* of link *L* is bit
@@ -981,9 +1007,8 @@ lists the scan ports as inserted. Partition chain *c* of link *L* is bit
 gate takes ``scan_en`` as its test enable. While ``test_mode`` and ``scan_en``
 are both 1, every SRAM wrapper holds its read and write enables at 0
 (``sram_hold``), so that shifting leaves memory contents alone. The MBIST
-simulation runs on the final netlists. The chain list, the chain lengths and
-the scan shift simulation are described in the integration notes, section
-Scan.
+simulation runs on the final netlists. The chain list and the scan shift
+simulation are described in the integration notes, section Scan.
 
 
 Floorplan
@@ -1286,6 +1311,282 @@ at SS with repeaters and OCV. That is more than the 100 ps of top wiring in
 the partition's input budget (below), so the route is judged at the top
 against the partition's own setup arcs (design review R25). Link 0's wires
 turn the corner of its partition and reach at most about 100 um.
+
+Spare cells
+-----------
+
+Both levels carry spare cells in their base layers, so that a small change of
+function can be made in the metal and via layers alone. The spares stand in
+clusters on the rows of the function's standard cells. Every spare is of the
+kit's RVT flavour (``_ASAP7_75t_R``), like most of the function, and is named
+``spare_``\ *n*\ ``_`` with its cluster's index *n* and the cell's name below.
+A cluster holds these cells, in this order from its west end.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 12 10 44
+
+   * - cell
+     - master
+     - count
+     - width
+     - use in a fix
+   * - ``inv0``, ``inv1``
+     - ``INVx2``
+     - 2
+     - 0.216 um
+     - inversion, polarity
+   * - ``nand0``, ``nand1``
+     - ``NAND2xp5``
+     - 2
+     - 0.216 um
+     - two-input logic
+   * - ``nor0``, ``nor1``
+     - ``NOR2xp33``
+     - 2
+     - 0.216 um
+     - two-input logic
+   * - ``aoi22``
+     - ``AOI22xp5``
+     - 1
+     - 0.324 um
+     - and-or terms, a multiplexer with an inverter
+   * - ``oai22``
+     - ``OAI22xp5``
+     - 1
+     - 0.324 um
+     - or-and terms
+   * - ``ao22``
+     - ``AO22x1``
+     - 1
+     - 0.486 um
+     - a multiplexer
+   * - ``xor``
+     - ``XOR2xp5``
+     - 1
+     - 0.486 um
+     - compare, parity
+   * - ``buf``
+     - ``BUFx4``
+     - 1
+     - 0.378 um
+     - drive, a long wire
+   * - ``tie``
+     - ``TIELOx1``
+     - 1
+     - 0.162 um
+     - holds the cluster's inputs low
+   * - ``flop``
+     - ``SDFHx1``
+     - 1, not in strips
+     - 1.350 um
+     - a sticky bit or a pipeline stage, on a scan chain
+   * - ``tck_rise``, ``tck_fall``
+     - ``DFFHQNx1``
+     - 2, in one cluster of the top instead of ``flop``
+     - 1.080 um
+     - a TAP stage on either edge of ``tck``
+
+On its 0.27 um row a cluster is 3.456 um long without a flip-flop
+(0.933 um\ :sup:`2`, 12 cells) and 4.806 um with its scan flip-flop
+(1.298 um\ :sup:`2`, 13 cells). The cluster with the two ``tck`` flip-flops is
+5.616 um long (1.516 um\ :sup:`2`, 14 cells).
+
+Every input of a combinational spare and the data input of every spare
+flip-flop are on the net of the cluster's tie cell (``spare_``\ *n*\
+``_tie_low``). No output is loaded, except that a scan flip-flop's ``QN``
+feeds the next scan input of its chain. A spare scan flip-flop takes its
+``SE`` from the scan enable net of the nearest function flip-flop. The
+combinational cells, the tie cell and the tie net are ``dont_touch``, so that
+no repair, buffer removal or resizing changes them. The flip-flops stay free,
+because the clock tree builder stops on a ``dont_touch`` register. The
+clusters are inserted after global placement and fixed in place, and the
+function's cells are legalized around them.
+
+A spare flip-flop takes the clock of the function's scan flip-flop nearest to
+it. Before the tree is built, its clock pin is joined to the clock net of the
+nearest ungated rising-edge flip-flop on that clock, so that the tree balances
+it with the flip-flops around it and a fix needs no clock route. The cluster
+nearest the TAP's flip-flops (their mean position) takes one ``tck``
+flip-flop of each edge instead of its scan flip-flop. Each is joined to the
+clock net of the nearest unscanned ``tck`` flip-flop of the same edge, and
+neither is scanned.
+
+The reach of a function cell is the Manhattan distance from its centre to the
+nearest edge of a whole cluster, in any region. Every standard cell of the
+function other than taps, fill and decaps is held to the bar of the region
+that holds its centre. A level's regions are listed in its settings, and a
+cell belongs to the first region that holds it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 30 32
+
+   * - region
+     - clusters
+     - reach bar
+   * - partition rows, hub, spine, notch strip
+     - in bands, with a flip-flop
+     - 20 um, about 10 ps at SS on M4 to M6
+   * - north, west, south and east strips
+     - on the centre line, without a flip-flop
+     - 20 um and half the strip's width
+   * - channels between partitions
+     - none
+     - none, the reach is reported
+
+A strip holds repeaters only, so a fix there needs drive rather than a
+register, and a flip-flop would draw the clock tree into it. The channels
+hold no cluster.
+
+A region with bands is cut into ceil(height / 21 um) bands, at most 21 um
+apart, and each band takes the row nearest its middle. The blocks' halos and
+the hard blockages split that row into free stretches. A stretch that holds a
+cluster gets ceil(length / 21 um) clusters, each centred in an equal share of
+the stretch and snapped to the sites. A strip gets ceil(length / 40 um) places
+spread evenly along its centre line, and a place that falls in a region
+listed before the strip is dropped.
+
+The partition has one region, its rows (74.14 x 162.54 um over the core). The
+macro columns take the rows to x 10.52 um and from x 67.94 um, and with their
+2.16 um halos they leave free rows from 12.68 to 65.78 um, 53.1 um wide. The
+core's 162.5 um height gives 8 bands, 20.3 um apart, from y 12.15 to
+154.44 um. Each band's row takes three clusters, about 17.7 um apart, except
+in the two northern bands (y 134.19 and 154.44 um). There the FIFO's halo
+(x 32.89 to 45.57 um, from y 133.92 um) leaves two pockets of 20.2 um, which
+take one cluster each. That makes 6 x 3 + 2 x 2 = 22 clusters, whose
+flip-flops are all on ``core_clk``. No point of the free rows lies farther
+from a cluster than about 17.7 um, which is half a band (10.0 um) and the
+7.7 um from a pocket's cluster to the halo beside it. The worst function cell
+in run 015 lies 17.36 um from a cluster.
+
+The top's regions are the hub from link 1's east edge to the notch corner and
+from the spine to the core's north edge, the spine between the partition rows
+from link 2's west edge to the notch corner, the notch strip under the notch
+as far as link 7's east edge, the four strips along the die's edges, and the
+six channels between partitions. The hub takes 5 clusters a band across the
+87.9 um between link 1's halo and the notch corner. The west strip's twelfth
+place lies in the north strip and is dropped. The regions run from the core's
+edge, 2.16 um inside the die, so each strip's region is 2.16 um narrower than
+the width built in section Top outline, and its bar is 20 um and half the
+region's width.
+
+.. list-table:: Spare regions of the top in run 015
+   :header-rows: 1
+   :widths: 14 18 12 10 10 10 12 14
+
+   * - region
+     - size
+     - pitch
+     - clusters
+     - spare cells
+     - area
+     - reach bar
+     - worst reach
+   * - hub
+     - 90.02 x 192.24 um
+     - 10 bands, 19.22 um
+     - 50
+     - 650
+     - 64.88 um\ :sup:`2`
+     - 20.00 um
+     - 15.88 um
+   * - spine
+     - 254.88 x 72.90 um
+     - 4 bands, 18.23 um
+     - 52
+     - 677
+     - 67.69 um\ :sup:`2`
+     - 20.00 um
+     - 16.39 um
+   * - notch strip
+     - 255.58 x 40.50 um
+     - 2 bands, 20.25 um
+     - 26
+     - 338
+     - 33.74 um\ :sup:`2`
+     - 20.00 um
+     - 17.15 um
+   * - north strip
+     - 182.14 x 25.38 um
+     - 36.43 um
+     - 5
+     - 60
+     - 4.67 um\ :sup:`2`
+     - 32.69 um
+     - 26.57 um
+   * - west strip
+     - 17.28 x 449.28 um
+     - 37.44 um
+     - 11
+     - 132
+     - 10.26 um\ :sup:`2`
+     - 28.64 um
+     - 23.76 um
+   * - south strip
+     - 544.32 x 17.28 um
+     - 38.88 um
+     - 14
+     - 168
+     - 13.06 um\ :sup:`2`
+     - 28.64 um
+     - 25.16 um
+   * - east strip
+     - 16.58 x 224.64 um
+     - 37.44 um
+     - 6
+     - 72
+     - 5.60 um\ :sup:`2`
+     - 28.29 um
+     - 19.14 um
+   * - six channels
+     - 7.94 x 166.86 um each
+     -
+     - 0
+     - 0
+     - 0
+     - none
+     - no function cell
+   * - total
+     -
+     -
+     - 164
+     - 2,097
+     - 199.91 um\ :sup:`2`
+     -
+     -
+
+Of the top's 127 spare scan flip-flops, 124 are on ``core_clk``. The three
+clusters at the west end of the notch strip's upper band have their nearest
+function flip-flops on ``cfg_clk`` and take it, on the cfg part of the
+chains. The
+``tck`` pair stands in cluster 129 of the spine, at x 104.87 um and
+y 213.57 um.
+
+.. list-table:: Spare cells by level in run 015
+   :header-rows: 1
+   :widths: 16 12 14 18 40
+
+   * - level
+     - clusters
+     - spare cells
+     - area
+     - utilization (cells, taps and macros over the core)
+   * - partition
+     - 22
+     - 286
+     - 28.55 um\ :sup:`2`
+     - 53.0% of the function as at the freeze (52.97% in the report of the
+       insertion stage), 53.21% with spares
+   * - top
+     - 164
+     - 2,097
+     - 199.91 um\ :sup:`2`
+     - 44.28% of the function and 44.37% with spares
+
+The partition's die is unchanged at 78.46 x 166.86 um. The cell ceilings of
+the sign-off limits (52,000 in the partition and 28,000 at the top) count the
+spares and hold with them. The placed totals are given in the run record.
 
 Partition port budgets
 ----------------------
