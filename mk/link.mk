@@ -11,7 +11,7 @@ LINK_CHAINS ?= $(if $(wildcard flow/lib/stitch.tcl),stitch,place)
 LINK_ENV = FLOW_BLOCK=mtr_link FLOW_BUILD=$(LINK_BUILD) FLOW_HOOKS=$(PNR_HOOKS) FLOW_INPUT=$(LINK_CHAINS)
 
 .PHONY: link link-synth link-floorplan link-macros link-grid link-pins link-scan link-place link-spares link-stitch link-clock \
-	link-groute link-route link-eco link-final link-gds link-checks link-views link-equiv link-image link-image-routed \
+	link-groute link-route link-eco link-final link-gds link-checks link-views link-equiv link-image link-image-routed link-spare-map \
 	link-early FORCE
 FORCE:
 
@@ -214,6 +214,14 @@ link-image-routed: $(LINK_BUILD)/final.def
 	QT_QPA_PLATFORM=offscreen $(LINK_ENV) FLOW_DEF=$(LINK_BUILD)/final.def FLOW_IMAGE=$(LINK_BUILD)/routed.png \
 		openroad -no_init -no_splash -exit flow/lib/image.tcl > $(LINK_BUILD)/image.log 2>&1
 	magick $(LINK_BUILD)/routed.png -colors 16 PNG8:doc/images/mtr_link_routed.png
+
+# spare-cell clusters over the routed partition
+LINK_SPARES_TITLE ?=
+
+link-spare-map: $(LINK_BUILD)/final.def $(LINK_BUILD)/spares.txt
+	$(LINK_PIN) python3 scripts/spare_map.py --def $(LINK_BUILD)/final.def --plan $(LINK_BUILD)/spares.txt \
+		$(foreach lef,$(filter-out %/asap7_tech_1x_201209.lef,$(LINK_LEFS)),--lef $(lef)) --width 400 \
+		--image doc/images/mtr_link_spares.png $(if $(LINK_SPARES_TITLE),--title "$(LINK_SPARES_TITLE)")
 
 # constraints and taps of the placed partition against its sign-off limits
 link-early: $(LINK_BUILD)/checks.ok

@@ -19,7 +19,7 @@ TOP_ENV = FLOW_BLOCK=mtr_top FLOW_BUILD=$(TOP_BUILD) FLOW_HOOKS=$(PNR_HOOKS) PAR
 	CLOCK_FROM=$(TOP_CLOCK_FROM) TOP_REPAIR=$(TOP_REPAIR)
 
 .PHONY: top top-links top-synth top-floorplan top-grid top-pins top-scan top-place top-spares top-stitch top-clock top-groute top-route \
-	top-eco top-final top-gds top-image top-usage-map top-checks top-early \
+	top-eco top-final top-gds top-image top-usage-map top-spare-map top-checks top-early \
 	check-floorplan check-floorplan-link check-floorplan-top check-floorplan-pins check-floorplan-selftest
 
 top: top-checks top-gds
@@ -187,6 +187,14 @@ $(TOP_BUILD)/usage.png $(TOP_BUILD)/usage.txt &: $(TOP_BUILD)/final.def $(PARTIT
 	$(TOP_PIN) python3 scripts/usage_map.py --def $(TOP_BUILD)/final.def \
 		--tech-lef $(TOP_KIT)/lef/asap7_tech_1x_201209.lef --partition-lef $(PARTITION_VIEWS)/mtr_link.lef \
 		--image $(TOP_BUILD)/usage.png --table $(TOP_BUILD)/usage.txt $(if $(TOP_USAGE_TITLE),--title "$(TOP_USAGE_TITLE)")
+
+# spare-cell clusters over the routed top
+TOP_SPARES_TITLE ?=
+
+top-spare-map: $(TOP_BUILD)/final.def $(TOP_BUILD)/spares.txt
+	$(TOP_PIN) python3 scripts/spare_map.py --def $(TOP_BUILD)/final.def --plan $(TOP_BUILD)/spares.txt \
+		$(foreach lef,$(filter-out %/asap7_tech_1x_201209.lef,$(TOP_LEFS)),--lef $(lef)) --partition mtr_link \
+		--width 600 --image doc/images/mtr_top_spares.png $(if $(TOP_SPARES_TITLE),--title "$(TOP_SPARES_TITLE)")
 
 top-early: $(TOP_BUILD)/checks.ok
 	signoff run signoff/mtr_top.toml --early $(TOP_BUILD)/place.def
