@@ -558,10 +558,11 @@ its ``QN``, which carries the complement of the stored bit. Its ``SI``,
 ``SE`` and ``CLK`` stay as they are, and ``QN`` still feeds the next scan
 input of its chain. A used spare is no longer a spare. It is renamed
 without the ``spare_`` prefix (an instance name is in no mask) and taken out of
-the level's spare plan (``spares.txt``, which the check reads) and the list.
-The spare check then no longer counts its cluster as whole, so the reach of
-the region shows what is left for later fixes. The fixed level must pass
-sign-off again.
+the level's spare plan (``spares.txt``, which the check reads) and the list,
+and the spare check then holds the rest of its cluster as before. Note that
+the check's reach counts a cluster with used cells as whole, so the list, not
+the reach figure, tells what is left for later fixes. The fixed level must
+pass sign-off again.
 
 A metal-only fix must not move or resize a cell, add a cell, change the order
 or length of a chain, or change the clock of a ``tck`` spare.
