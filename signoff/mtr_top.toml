@@ -127,10 +127,11 @@ from = ["trst_n"]
 reason = "TAP reset: tms is held high while trst_n rises, so the controller stays in Test-Logic-Reset whichever tck edge sees the release; the release is bounded to one core period by the constraints"
 
 # The register that ends the chain follows the placement: u_reg_block's in release 1.0, the cfg
-# reset synchronizer's in release 1.1.
+# reset synchronizer's in release 1.1, and u_reg_block's again once the spare flops joined the
+# chains in release 1.2.
 [[crossing]]
 scheme = "static"
-from = ["u_cfg_reset_sync.stage2"]
+from = ["u_reg_block.reg_rdata[30]"]
 to = ["scan_out*"]
 reason = "the top chain that ends on a cfg_clk register: scan outputs are read by the tester in shift mode only, and are quiet at speed"
 
