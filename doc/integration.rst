@@ -568,6 +568,19 @@ A metal-only fix must not move or resize a cell, add a cell, change the order
 or length of a chain, or change the clock of a ``tck`` spare.
 
 
+Release 1.2
+===========
+
+Release 1.2 is the hand-off set that ``make handoff`` builds from a clean
+checkout of the release commit after ``make signoff``. It adds the spare cells
+of both levels (section Spare cells) and their lists, ``spares/mtr_link.tsv``
+and ``spares/mtr_top.tsv``, named in the manifest. Neither the RTL, the
+outline, the slot map nor any pin changed: the pins of both abstracts equal
+release 1.1's. The scan chains are longer by the spare flops, 316 or 317 in
+each partition chain and 505 in each top chain, so a tester's chain lengths
+must follow the chain lists of the set. The timing views were written again
+from the new layouts.
+
 Release 1.1
 ===========
 
