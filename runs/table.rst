@@ -51,6 +51,14 @@ flow's design area, which counts every cell including taps and buffers.
      - 0
      - 0
      - 6,560 um2
+   * - 015 spare cells
+     - GDS, whole sign-off ``link-015`` from a clean checkout (release)
+     - +82.2 ps
+     - 0
+     - +14.5 ps
+     - 0
+     - 0
+     - 6,584 um2
 
 Run 001's figures are those of global routing, since detailed routing stopped there.
 
@@ -217,6 +225,14 @@ router's markers at the end of detailed routing, and area the flow's design area
      - 0
      - 0
      - 108,529 um2
+   * - 015 spare cells
+     - GDS, whole sign-off ``top-015`` from a clean checkout (release)
+     - +170.2 ps
+     - 0
+     - +5.1 ps
+     - 0
+     - 0
+     - 108,714 um2
 
 Run 011's whole run ``top-011`` ended in SIGNOFF PASS with 28 checks passed: drop 1.75% VDD
 and 1.69% VSS, top clock skew 28.3 ps, clock-pin slew 41.5 ps, 593.9 mW, 25,306 placed cells
@@ -236,3 +252,8 @@ message wire over a partition, on the unchanged partition. At global route the w
 from -32.3 ps (release 1.0) to +133.0 ps. The first layout read flat hold at FF at +4.2 ps;
 with link 1's pins moved south of the TAP and hold mended to 8 ps in the ECO stage, the release
 run ``top-014`` from a clean checkout ended in SIGNOFF PASS beside ``link-014`` (record 014).
+
+Run 015 added spare-cell clusters to both levels after global placement (record 015): 22 in
+the partition and 164 at the top, with their flops on the chains. The release runs
+``link-015`` and ``top-015`` from a clean checkout ended in SIGNOFF PASS with 29 and 30 checks
+passed, after the record of the main figures had been renewed for the spares.
