@@ -245,6 +245,14 @@ routing, slack, power and bench. A first top run had recorded 4.19 mW, the top's
 alone, because the partition's run beside it had read no GDS. The top's timed endpoints
 (48,362 to 48,870) stayed within 2% and kept release 1.1's record.
 
+CI
+--
+
+CI now stitches the placed partition's chains and runs the spare check on it, and runs the
+check's self-test. ``.ci/run`` in a clean clone of 9cfca96 with an empty HOME, on all 15 cores
+with nothing else running, passed in 1,002 s for ``make test`` (release 1.1: 1,088 s); the
+layout part took 613 s and the checks 589 s.
+
 What was not run
 ----------------
 
