@@ -131,6 +131,11 @@ class Spare:
         self.orient = orient
         self.placed = None
         self.whole = False
+        self.used = None
+        self.rewired = False
+
+    def label(self):
+        return f"{self.name} (used for {self.used})" if self.used else self.name
 
 
 def numbers(words, where, failures):
@@ -145,6 +150,7 @@ def read_plan(path, failures):
     regions = {}
     clusters = {}
     spares = {}
+    marks = []
     if not readable(path, failures, "spare plan"):
         return regions, clusters, spares
     with open(path) as stream:
@@ -206,6 +212,8 @@ def read_plan(path, failures):
                     spare = Spare(name, master, clusters[cluster], role, clock, edge, place[0], place[1], words[9])
                     spares[name] = spare
                     clusters[cluster].spares.append(spare)
+            elif words[0] == "used" and len(words) == 3:
+                marks.append((where, words[1], words[2]))
             else:
                 failures.add(f"{where}: not understood: {line.strip()[:100]}")
     if not regions:
@@ -214,7 +222,39 @@ def read_plan(path, failures):
         failures.add(f"{path}: no cluster lines")
     if not spares:
         failures.add(f"{path}: no spare lines")
+
+    # used marks follow the spare lines, but are read in any order
+    for where, name, gate in marks:
+        spare = spares.get(name)
+        if spare is None:
+            failures.add(f"{where}: used mark on {name}, which the plan holds as no spare")
+        elif spare.used:
+            failures.add(f"{where}: {name} marked used twice", spare.cluster.region.name)
+        else:
+            spare.used = gate
     return regions, clusters, spares
+
+
+# A changed level's plan must be its base plan with used marks added, so that a spare moved
+# by the change cannot pass against a plan written from the changed layout.
+def check_base_plan(path, base, failures):
+    def statements(name):
+        with open(name) as stream:
+            return [" ".join(words) for words in (line.split() for line in stream)
+                    if words and not words[0].startswith("#") and words[0] != "used"]
+
+    if not readable(path, failures, "spare plan") or not readable(base, failures, "base spare plan"):
+        return
+    ours, theirs = statements(path), statements(base)
+    if ours == theirs:
+        return
+    differing = [index for index in range(max(len(ours), len(theirs)))
+                 if index >= len(ours) or index >= len(theirs) or ours[index] != theirs[index]]
+    first = differing[0]
+    shown = ours[first] if first < len(ours) else "(nothing)"
+    expected = theirs[first] if first < len(theirs) else "(nothing)"
+    failures.add(f"{path}: {len(differing)} lines other than used marks differ from the base plan {base}, "
+                 f"first '{shown}' where the base plan has '{expected}'")
 
 
 # chains
@@ -490,7 +530,7 @@ def check_places(spares, clusters, regions, layout, masters, failures):
         region = spare.cluster.region.name
         component = layout.components.get(spare.name)
         if component is None:
-            failures.add(f"{spare.name}: not in the layout", region)
+            failures.add(f"{spare.label()}: not in the layout", region)
             continue
         master, status, x, y, orient = component
         spare.placed = (master, x / unit, y / unit, orient)
@@ -504,7 +544,7 @@ def check_places(spares, clusters, regions, layout, masters, failures):
         if status != "FIXED":
             wrong.append(f"{status}, not FIXED")
         if wrong:
-            failures.add(f"{spare.name}: {', '.join(wrong)}", region)
+            failures.add(f"{spare.label()}: {', '.join(wrong)}", region)
         else:
             spare.whole = True
 
@@ -559,8 +599,10 @@ def check_ties_and_loads(spares, clusters, netlist, failures):
                     if (inst, pin) == (tie.name, output):
                         continue
                     if inst not in members or netlist.direction(inst, pin) != "INPUT":
-                        failures.add(f"{tie.name}: drives {shown_term((inst, pin))}, which is no spare input "
-                                     f"of its cluster", region)
+                        tie.rewired = True
+                        if not tie.used:
+                            failures.add(f"{tie.name}: drives {shown_term((inst, pin))}, which is no spare input "
+                                         f"of its cluster", region)
 
         for spare in cluster.spares:
             master = netlist.master(spare.name)
@@ -574,17 +616,24 @@ def check_ties_and_loads(spares, clusters, netlist, failures):
                 if net is None:
                     failures.add(f"{spare.name}/{pin}: not tied, on no net", region)
                 elif tie_net is None or net != tie_net:
-                    drivers = ", ".join(shown_term(term) for term in netlist.drivers(net)) or "nothing"
-                    failures.add(f"{spare.name}/{pin}: not on its cluster's tie cell, net {net} driven by {drivers}",
-                                 region)
+                    spare.rewired = True
+                    drivers = netlist.drivers(net)
+                    if not spare.used:
+                        listed = ", ".join(shown_term(term) for term in drivers) or "nothing"
+                        failures.add(f"{spare.name}/{pin}: not on its cluster's tie cell, net {net} driven by {listed}",
+                                     region)
+                    elif not drivers and all(netlist.direction(*term) == "INPUT" for term in layout.nets[net]):
+                        failures.add(f"{spare.label()}/{pin}: net {net} has no driver", region)
 
             if spare.role in ("comb", "flop_unscanned"):
                 for pin in master.outputs():
                     net = layout.pin_net.get((spare.name, pin))
                     others = [term for term in layout.nets.get(net, []) if term != (spare.name, pin)]
                     if others:
-                        listed = ", ".join(shown_term(term) for term in others[:4])
-                        failures.add(f"{spare.name}/{pin}: output loaded by {listed}", region)
+                        spare.rewired = True
+                        if not spare.used:
+                            listed = ", ".join(shown_term(term) for term in others[:4])
+                            failures.add(f"{spare.name}/{pin}: output loaded by {listed}", region)
 
 
 def scan_input(netlist, name):
@@ -614,9 +663,9 @@ def check_flops(spares, chains, where_is, netlist, scan_enable, failures):
             continue
 
         if spare.name not in where_is:
-            failures.add(f"{spare.name}: on no chain", region)
+            failures.add(f"{spare.label()}: on no chain", region)
             ends = netlist.trace_forward(spare.name, "QN")
-            if ends:
+            if ends and not spare.used:
                 failures.add(f"{spare.name}/QN: output loaded by {', '.join(shown_term(term) for term in ends[:4])}",
                              region)
             continue
@@ -641,7 +690,12 @@ def check_flops(spares, chains, where_is, netlist, scan_enable, failures):
             expected = [(following, scan_input(netlist, following))]
         ends = netlist.trace_forward(spare.name, "QN")
         if ends != expected:
-            listed = ", ".join(shown_term(term) for term in ends[:4]) or "nothing"
+            spare.rewired = True
+        listed = ", ".join(shown_term(term) for term in ends[:4]) or "nothing"
+        if spare.used and expected[0] not in ends:
+            failures.add(f"{spare.label()}/QN: loads {listed}, the chain puts {shown_term(expected[0])} after it",
+                         region)
+        elif ends != expected and not spare.used:
             failures.add(f"{spare.name}/QN: loads {listed}, the chain puts only {shown_term(expected[0])} after it",
                          region)
 
@@ -654,12 +708,20 @@ def check_flops(spares, chains, where_is, netlist, scan_enable, failures):
             failures.add(f"{spare.name}/SE: {scan_enable} arrives inverted", region)
 
 
+# A used mark on a spare that the layout still wires as a spare would hide a free spare
+# from the reach after and from the list.
+def check_used(spares, failures):
+    for spare in spares.values():
+        if spare.used and spare.placed is not None and not spare.rewired:
+            failures.add(f"{spare.label()}: marked used, but wired as a spare (inputs on its tie, output unloaded)",
+                         spare.cluster.region.name)
+
+
 # A cell may reach a cluster of a neighbouring region; the bar is that of its own region.
-def reach(regions, clusters, layout, masters, spares, failures):
+def function_cells(regions, layout, masters, spares, failures):
     unit = layout.units
     ordered = list(regions.values())
-    boxes = [cluster.box for cluster in clusters.values() if cluster.whole]
-    figures = {name: {"cells": 0, "worst": None, "cell": "", "over": 0} for name in regions}
+    cells = []
     outside = []
     unknown = set()
     for name, (master_name, status, x, y, orient) in layout.components.items():
@@ -679,6 +741,19 @@ def reach(regions, clusters, layout, masters, spares, failures):
         if region is None:
             outside.append((name, cx, cy))
             continue
+        cells.append((name, region, cx, cy))
+    for master_name in sorted(unknown):
+        failures.add(f"master {master_name} is in no LEF")
+    if outside:
+        listed = ", ".join(f"{name} at ({x:.2f}, {y:.2f})" for name, x, y in outside[:5])
+        failures.add(f"{len(outside)} function cells lie outside every region: {listed}"
+                     + (" and more" if len(outside) > 5 else ""))
+    return cells
+
+
+def reach(regions, cells, boxes):
+    figures = {name: {"cells": 0, "worst": None, "cell": "", "over": 0} for name in regions}
+    for name, region, cx, cy in cells:
         distance = min((max(x0 - cx, 0.0, cx - x1) + max(y0 - cy, 0.0, cy - y1) for x0, y0, x1, y1 in boxes),
                        default=float("inf"))
         figure = figures[region.name]
@@ -688,26 +763,43 @@ def reach(regions, clusters, layout, masters, spares, failures):
             figure["cell"] = name
         if region.bar is not None and distance > region.bar + 1e-9:
             figure["over"] += 1
-    for master_name in sorted(unknown):
-        failures.add(f"master {master_name} is in no LEF")
-    if outside:
-        listed = ", ".join(f"{name} at ({x:.2f}, {y:.2f})" for name, x, y in outside[:5])
-        failures.add(f"{len(outside)} function cells lie outside every region: {listed}"
-                     + (" and more" if len(outside) > 5 else ""))
-    for region in ordered:
+    return figures
+
+
+def check_reach(regions, figures, failures):
+    for region in regions.values():
         figure = figures[region.name]
         if region.bar is None or not figure["over"]:
             continue
         worst = "no whole cluster" if figure["worst"] == float("inf") else f"{figure['worst']:.2f} um"
         failures.add(f"reach in region {region.name} ({region.kind}): {figure['over']} cells beyond the "
                      f"{region.bar:.2f} um bar, worst {figure['cell']} at {worst}", region.name)
-    return figures
 
 
 # report
 
-def report_lines(level, paths, regions, spares, masters, figures, failures):
+def table(header, rows):
+    widths = [max(len(row[column]) for row in [header] + rows) for column in range(len(header))]
+    return ["  ".join(f"{cell:<{width}}" for cell, width in zip(row, widths)).rstrip() for row in [header] + rows]
+
+
+def shown_worst(figure):
+    if figure["worst"] is None:
+        return "-"
+    return "none" if figure["worst"] == float("inf") else f"{figure['worst']:.2f}"
+
+
+def cluster_list(clusters):
+    indices = [cluster.index for cluster in sorted(clusters, key=lambda cluster: int(cluster.index))]
+    return ("cluster " if len(indices) == 1 else "clusters ") + ", ".join(indices)
+
+
+def report_lines(level, paths, regions, spares, masters, figures, after, failures):
     lines = [f"check-spares {level}: plan {paths['plan']}, layout {paths['def']}, chains {paths['chains']}", ""]
+    used = [spare for spare in spares.values() if spare.used]
+    left_out = {spare.cluster for spare in used}
+    if used:
+        lines.append("reach before, with every cluster:")
     header = ["region", "kind", "clusters", "spares", "area um2", "cells", "worst um", "worst cell", "bar um", "verdict"]
     rows = []
     failed = failures.regions()
@@ -717,17 +809,29 @@ def report_lines(level, paths, regions, spares, masters, figures, failures):
                    if spare.master in masters)
         figure = figures.get(region.name, {"cells": 0, "worst": None, "cell": ""})
         whole = sum(cluster.whole for cluster in region.clusters)
-        worst = "-" if figure["worst"] is None else ("none" if figure["worst"] == float("inf") else f"{figure['worst']:.2f}")
         if region.bar is None:
             verdict = "no bar"
         else:
             verdict = "FAIL" if region.name in failed else "PASS"
         rows.append([region.name, region.kind, f"{whole}/{len(region.clusters)}", str(len(members)), f"{area:.2f}",
-                     str(figure["cells"]), worst, figure["cell"] or "-",
+                     str(figure["cells"]), shown_worst(figure), figure["cell"] or "-",
                      "-" if region.bar is None else f"{region.bar:.2f}", verdict])
-    widths = [max(len(row[column]) for row in [header] + rows) for column in range(len(header))]
-    for row in [header] + rows:
-        lines.append("  ".join(f"{cell:<{width}}" for cell, width in zip(row, widths)).rstrip())
+    lines += table(header, rows)
+
+    # The bar is judged before only: a used cluster is spent by the fix that took it.
+    if used:
+        lines += ["", f"reach after, with {cluster_list(left_out)} left out for their used cells "
+                      "(reported, not judged against the bar):"]
+        header = ["region", "kind", "clusters", "cells", "worst um", "worst cell", "bar um", "beyond bar"]
+        rows = []
+        for region in regions.values():
+            figure = after.get(region.name, {"cells": 0, "worst": None, "cell": "", "over": 0})
+            kept = sum(cluster.whole and cluster not in left_out for cluster in region.clusters)
+            rows.append([region.name, region.kind, f"{kept}/{len(region.clusters)}", str(figure["cells"]),
+                         shown_worst(figure), figure["cell"] or "-",
+                         "-" if region.bar is None else f"{region.bar:.2f}",
+                         "-" if region.bar is None else str(figure["over"])])
+        lines += table(header, rows)
 
     roles = Counter(spare.role for spare in spares.values())
     clocks = Counter(f"{spare.clock} {spare.edge}" for spare in spares.values() if spare.role.startswith("flop"))
@@ -735,6 +839,12 @@ def report_lines(level, paths, regions, spares, masters, figures, failures):
               f"{level} spares: {len(spares)} in {len({spare.cluster for spare in spares.values()})} clusters",
               "by role: " + (", ".join(f"{role} {roles[role]}" for role in ROLES if roles[role]) or "none"),
               "flops by clock: " + (", ".join(f"{clock} {count}" for clock, count in sorted(clocks.items())) or "none")]
+    if used:
+        lines.append(f"used: {len(used)} in {cluster_list(left_out)}")
+        lines += table(["  instance", "cell", "role", "gate"],
+                       [[f"  {spare.name}", spare.master, spare.role, spare.used] for spare in used])
+    else:
+        lines.append("used: none")
     if failures.items:
         lines += ["", "failures:"]
         lines += [f"  {message}" for message, _ in failures.items]
@@ -742,15 +852,19 @@ def report_lines(level, paths, regions, spares, masters, figures, failures):
     return lines
 
 
+# The used column is written only for a plan with used marks, so that the lists of
+# release 1.2 keep their columns.
 def write_list(path, level, spares):
+    marked = any(spare.used for spare in spares.values())
     lines = ["\t".join(["name", "cell", "clock", "edge", "x", "y", "orientation", "level", "cluster", "region",
-                        "role"])]
+                        "role"] + (["used"] if marked else []))]
     for spare in spares.values():
         if spare.placed is None:
             continue
         master, x, y, orient = spare.placed
         lines.append("\t".join([spare.name, master, spare.clock, spare.edge, f"{x:.3f}", f"{y:.3f}", orient, level,
-                                spare.cluster.index, spare.cluster.region.name, spare.role]))
+                                spare.cluster.index, spare.cluster.region.name, spare.role]
+                               + ([spare.used or "-"] if marked else [])))
     Path(path).parent.mkdir(parents=True, exist_ok=True)
     Path(path).write_text("\n".join(lines) + "\n")
 
@@ -761,6 +875,7 @@ def main():
     parser.add_argument("--def", dest="layout", required=True, help="placed or routed DEF")
     parser.add_argument("--chains", required=True, help="chain list (chains.txt)")
     parser.add_argument("--lef", action="append", help="cell LEF (default: the kit's three libraries)")
+    parser.add_argument("--base-plan", help="plan that the given one must equal but for used marks")
     parser.add_argument("--scan-enable", default="scan_en", help="scan enable port")
     parser.add_argument("--report", help="copy of the report")
     parser.add_argument("--list", dest="spare_list", help="spare list for the hand-off set (TSV)")
@@ -775,6 +890,8 @@ def main():
         lefs = [os.path.join(flow_home or "", path) for path in KIT_LEFS]
     masters = read_lefs(lefs, failures)
     regions, clusters, spares = read_plan(args.plan, failures)
+    if args.base_plan:
+        check_base_plan(args.plan, args.base_plan, failures)
     chains, where_is = read_chains(args.chains, failures)
     started = time.monotonic()
     layout = read_def(args.layout, failures)
@@ -787,10 +904,18 @@ def main():
     check_places(spares, clusters, regions, layout, masters, failures)
     check_ties_and_loads(spares, clusters, netlist, failures)
     check_flops(spares, chains, where_is, netlist, args.scan_enable, failures)
-    figures = reach(regions, clusters, layout, masters, spares, failures)
+    check_used(spares, failures)
 
-    paths = {"plan": args.plan, "def": args.layout, "chains": args.chains}
-    lines = report_lines(level, paths, regions, spares, masters, figures, failures)
+    cells = function_cells(regions, layout, masters, spares, failures)
+    whole = [cluster for cluster in clusters.values() if cluster.whole]
+    figures = reach(regions, cells, [cluster.box for cluster in whole])
+    check_reach(regions, figures, failures)
+    left_out = {spare.cluster for spare in spares.values() if spare.used}
+    after = reach(regions, cells, [cluster.box for cluster in whole if cluster not in left_out]) if left_out else figures
+
+    paths = {"plan": args.plan + (f" (base {args.base_plan})" if args.base_plan else ""), "def": args.layout,
+             "chains": args.chains}
+    lines = report_lines(level, paths, regions, spares, masters, figures, after, failures)
     print("\n".join(lines))
     if args.report:
         Path(args.report).parent.mkdir(parents=True, exist_ok=True)
