@@ -820,7 +820,7 @@ def report_lines(level, paths, regions, spares, masters, figures, after, failure
 
     # The bar is judged before only: a used cluster is spent by the fix that took it.
     if used:
-        lines += ["", f"reach after, with {cluster_list(left_out)} left out for their used cells "
+        lines += ["", f"reach after, with the used {cluster_list(left_out)} left out "
                       "(reported, not judged against the bar):"]
         header = ["region", "kind", "clusters", "cells", "worst um", "worst cell", "bar um", "beyond bar"]
         rows = []

@@ -349,7 +349,7 @@ def cases():
     # name, build arguments, change, chain list written, expected message
     yield "clean", {}, None, True, None
     yield "used_with_mark", {}, used_fix, True, \
-        r"^reach after, with cluster 2 left out for their used cells"
+        r"^reach after, with the used cluster 2 left out"
     for index, region, kind in ((1, "rows", "rows"), (2, "hub", "hub"), (4, "spine", "spine"), (5, "notch", "notch"),
                                 (6, "strip_south", "strip")):
         yield f"no_cluster_{kind}", {"omit": index}, None, True, rf"^  reach in region {region} \({kind}\): "
