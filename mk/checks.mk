@@ -146,13 +146,15 @@ SPARES_LINK_PLACED_DEF ?= $(BUILD)/mtr_link/stitch.def
 SPARES_TOP_PLAN ?= $(BUILD)/mtr_top/spares.txt
 SPARES_TOP_CHAINS ?= $(BUILD)/mtr_top/chains.txt
 SPARES_TOP_DEF ?= $(BUILD)/mtr_top/final.def
+SPARES_ECO_PLAN ?= $(BUILD)/mtr_link_eco/spares.txt
+SPARES_ECO_DEF ?= $(BUILD)/mtr_link_eco/final.def
 
-.PHONY: check-spares check-spares-link-placed check-spares-selftest
+.PHONY: check-spares check-spares-link-placed check-spares-eco check-spares-selftest
 
-# name plan chains def
+# name plan chains def [base plan]
 define spares_check
 $(CHECK_PIN) python3 scripts/check_spares.py $(SPARES_LEFS) --plan $(2) --chains $(3) --def $(4) \
-	--report $(SPARES_DIR)/$(1).txt --list $(SPARES_DIR)/$(1).tsv
+	$(if $(5),--base-plan $(5)) --report $(SPARES_DIR)/$(1).txt --list $(SPARES_DIR)/$(1).tsv
 endef
 
 check-spares:
@@ -169,8 +171,17 @@ check-spares-link-placed: $(BUILD)/mtr_link/stitch.odb
 	@mkdir -p $(SPARES_DIR)
 	$(call spares_check,mtr_link_placed,$(SPARES_LINK_PLAN),$(SPARES_LINK_CHAINS),$(SPARES_LINK_PLACED_DEF))
 
+# The changed partition keeps release 1.2's chains, and its plan must be release 1.2's plan
+# with only used marks added.
+check-spares-eco:
+	$(call need_files,$(SPARES_ECO_PLAN) $(SPARES_LINK_PLAN) $(SPARES_LINK_CHAINS) $(SPARES_ECO_DEF))
+	@mkdir -p $(SPARES_DIR)
+	$(call spares_check,mtr_link_eco,$(SPARES_ECO_PLAN),$(SPARES_LINK_CHAINS),$(SPARES_ECO_DEF),$(SPARES_LINK_PLAN))
+
 # A clean generated level must pass, and copies with a cluster taken out of each kind of
-# region, a loaded output, an untied input or a flop off its chain or clock must fail.
+# region, a loaded output, an untied input or a flop off its chain or clock must fail. A copy
+# with a fix on spares marked used must pass, and the same fix without its marks, or with a
+# used spare moved, resized or off its chain, must fail.
 check-spares-selftest:
 	@rm -rf $(SPARES_SELFTEST)
 	$(CHECK_PIN) python3 scripts/spares_selftest.py $(SPARES_SELFTEST) $(SPARES_LEFS)
