@@ -119,14 +119,20 @@ def spares(args):
 def spare_counts(path, level):
     rows = [line.split("\t") for line in need(path).read_text().splitlines()]
     header, rows = rows[0], rows[1:]
-    if header[-1] != "role" or not rows or any(len(row) != len(header) for row in rows):
+    known = header[-1] == "role" or header[-2:] == ["role", "used"]
+    if not known or not rows or any(len(row) != len(header) for row in rows):
         raise Failure(f"{path}: not a spare list")
     role = {name: index for index, name in enumerate(header)}
     roles = Counter(row[role["role"]] for row in rows)
     clocks = Counter(f"{row[role['clock']]} {row[role['edge']]}" for row in rows if row[role["clock"]] != "-")
-    return (f"spare list spares/{level}.tsv: {len(rows)} cells ("
-            + ", ".join(f"{name} {count}" for name, count in sorted(roles.items())) + "), flops by clock: "
-            + ", ".join(f"{name} {count}" for name, count in sorted(clocks.items())))
+    counts = (f"spare list spares/{level}.tsv: {len(rows)} cells ("
+              + ", ".join(f"{name} {count}" for name, count in sorted(roles.items())) + "), flops by clock: "
+              + ", ".join(f"{name} {count}" for name, count in sorted(clocks.items())))
+    if "used" in role:
+        used = Counter(row[role["role"]] for row in rows if row[role["used"]] != "-")
+        counts += (f", used {sum(used.values())} ("
+                   + ", ".join(f"{name} {count}" for name, count in sorted(used.items())) + ")")
+    return counts
 
 
 # written constraints
