@@ -536,6 +536,9 @@ cell.
      - region of the cluster, as named in the specification
    * - ``role``
      - ``comb``, ``tie``, ``flop`` (scanned) or ``flop_unscanned``
+   * - ``used``
+     - gate that a used spare serves (section Metal-only fixes), ``-`` for a
+       free spare, only in the list of a level with used spares
 
 In run 015 the spare check listed 286 cells in the partition (22 clusters,
 22 flops on ``core_clk``) and 2,097 at the top (164 clusters, 124 flops on
@@ -556,13 +559,24 @@ driver, and its output is wired to its loads. Inputs that the fix does not
 need stay on the tie. A spare flop is used by rewiring its ``D`` and loading
 its ``QN``, which carries the complement of the stored bit. Its ``SI``,
 ``SE`` and ``CLK`` stay as they are, and ``QN`` still feeds the next scan
-input of its chain. A used spare is no longer a spare. It is renamed
-without the ``spare_`` prefix (an instance name is in no mask) and taken out of
-the level's spare plan (``spares.txt``, which the check reads) and the list,
-and the spare check then holds the rest of its cluster as before. Note that
-the check's reach counts a cluster with used cells as whole, so the list, not
-the reach figure, tells what is left for later fixes. The fixed level must
-pass sign-off again.
+input of its chain.
+
+A used spare keeps its name, master and place, because sign-off compares every
+instance of the fixed level with the base layout, and a renamed cell would
+count as one removed and one added. For each spare that it takes, the fix adds
+a line ``used`` *instance* *gate* to the level's spare plan (``spares.txt``,
+which the check reads), where *gate* is the name of the function that the cell
+now serves in the fix's gate table. The spare check holds a marked spare to
+its master, place and orientation, and a marked flop also to its chain
+position, clock and edge. A marked spare is excused from the tie and unloaded
+rules, and every other spare is held as before. A mark on an instance that the
+plan lacks, or on a spare that is still wired as a spare, fails the check. The
+reach is given twice, with every cluster and with each cluster that holds a
+used cell left out. Only the first is held to the bar, and the second tells
+what is left for later fixes. The changed partition of release 1.2.1 is
+checked by ``make check-spares-eco``, which also requires its plan to be
+release 1.2's plan with the marks added. The fixed level must pass sign-off
+again.
 
 A metal-only fix must not move or resize a cell, add a cell, change the order
 or length of a chain, or change the clock of a ``tck`` spare.
