@@ -342,14 +342,19 @@ def cases():
         x = level.components["spare_2_nand0"][2]
         level.plan = [re.sub(r"^(spare spare_2_nand0 \S+ 2 comb - - )\S+", rf"\g<1>{x:.3f}", line) for line in level.plan]
 
+    def used_twice(level):
+        used_fix(level)
+        level.plan.append("used spare_2_nand0 read_nor")
+
     def used_stale(level):
         used_fix(level)
         level.plan.append("used spare_4_nor0 read_nor")
 
     # name, build arguments, change, chain list written, expected message
     yield "clean", {}, None, True, None
+    # leaving out the used cluster gives the hub the reach of a level built without it
     yield "used_with_mark", {}, used_fix, True, \
-        r"^reach after, with the used cluster 2 left out"
+        r"^reach after, with the used cluster 2 left out.*\n(?:.*\n)*?hub +hub +1/2 +15 +51\.70 +logic_2_0 +20\.00 +8$"
     for index, region, kind in ((1, "rows", "rows"), (2, "hub", "hub"), (4, "spine", "spine"), (5, "notch", "notch"),
                                 (6, "strip_south", "strip")):
         yield f"no_cluster_{kind}", {"omit": index}, None, True, rf"^  reach in region {region} \({kind}\): "
@@ -381,6 +386,7 @@ def cases():
     yield "used_undriven_input", {}, used_undriven, True, r"spare_2_nand0 \(used for read_nand\)/B: net fix_dangling has no driver"
     yield "used_plan_follows_move", {}, used_plan_follows_move, True, \
         r"lines other than used marks differ from the base plan .*, first 'spare spare_2_nand0 \S+ 2 comb - - 75\.654"
+    yield "used_twice", {}, used_twice, True, r"spares.txt:\d+: spare_2_nand0 marked used twice"
     yield "used_stale_mark", {}, used_stale, True, r"spare_4_nor0 \(used for read_nor\): marked used, but wired as a spare"
 
 
