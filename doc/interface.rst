@@ -341,6 +341,16 @@ Partition registers
      - 1
      - ``fifo_empty``
    * -
+     - [3]
+     - RO
+     - 0
+     - ``overflow_seen``: a record of this link was lost since the last
+       clear. Added in release 1.2.1 by a metal-only change, and 0 on release
+       1.2. It is set at the end of every core cycle in which
+       ``OVERFLOW_COUNT`` takes an increment, saturated or not, and cleared
+       by a write to ``OVERFLOW_COUNT`` unless a record is lost in the same
+       cycle. A read returns the value before that cycle's update
+   * -
      - [10:4]
      - RO
      - 0
