@@ -580,6 +580,10 @@ When MBIST takes the macros, the records in the FIFO are discarded and added
 to ``OVERFLOW_COUNT`` (section Memory BIST, Start with traffic), and the FIFO
 is not read until the clear pass after the run ends.
 
+From release 1.2.1, every cycle in which ``OVERFLOW_COUNT`` takes an
+increment also sets ``overflow_seen`` in ``LINK_STATUS`` (section Overflow
+flag of release 1.2.1).
+
 
 Latency histograms
 ==================
@@ -710,7 +714,8 @@ the interface description, section Registers.
      - limit in time stamp units
    * - 0x002
      - ``LINK_STATUS``
-     - ``ready``, ``bist_mode``, ``fifo_empty``, ``fifo_level``
+     - ``ready``, ``bist_mode``, ``fifo_empty``, ``overflow_seen`` (from
+       release 1.2.1), ``fifo_level``
    * - 0x003
      - ``DROP_COUNT``
      - messages dropped
@@ -1587,6 +1592,273 @@ y 213.57 um.
 The partition's die is unchanged at 78.46 x 166.86 um. The cell ceilings of
 the sign-off limits (52,000 in the partition and 28,000 at the top) count the
 spares and hold with them. The placed totals are given in the run record.
+
+Overflow flag of release 1.2.1
+------------------------------
+
+Release 1.2.1 adds ``overflow_seen`` to bit 3 of ``LINK_STATUS``, so that
+firmware learns from one status read per link which links lost records. Its
+rule is given in the interface description, section Partition registers. The
+bit is made as a metal-only change on release 1.2's routed partition with its
+spare cells, so that a chip whose base layers follow release 1.2 takes it with
+new metal and via masks alone. The frozen RTL stays as it is. The change is a
+patch to ``link_regs`` (``eco/rtl/link_regs.patch``), which make applies to a
+copy of the sources, and adds one register and bit 3 of the status read data::
+
+   overflow_seen <= rst_n & ((overflow_add != 7'd0) | (overflow_seen & ~clear_overflow));
+
+The routed partition keeps every register name, so the new logic is built on
+the outputs of existing registers: the seven ``overflow_add`` bits of
+``record_fifo``, ``clear_overflow``, and the partition's core reset after its
+input buffer. The kit's scan flip-flop drives only its complement output
+(``QN``), so every source arrives inverted. Two nets of ``link_regs`` serve
+the read.
+
+* ``u_regs._0247_``, the output of the AND2 ``u_regs._1286_``, is the
+  ``LINK_STATUS`` select and the plain-read condition (core reset released and
+  neither histogram lane acknowledging). It is the condition under which
+  ``rb_rdata[2]`` loads ``fifo_empty``, which is the read term that
+  ``rb_rdata[3]``'s synchronous reset and lane priority require (design review
+  R30).
+* ``u_regs._0264_``, the output of the AND3 ``u_regs._1303_``, is the
+  complement of ``rb_rdata[3]``'s next value, which the inverter
+  ``u_regs._1304_`` drives into the register's ``D``.
+
+The flag then takes these cells.
+
+* The loss, the OR of the seven ``overflow_add`` bits. A NAND2 of two
+  complement outputs is the OR of the bits, so the first level is two NAND2,
+  an AOI22 with its B pins on the tie (a NAND2 of its A pins) and an INV for
+  the seventh bit. Two NOR2 and a NAND2 complete it, 7 cells.
+* The sticky term with the clear, one AOI22 (A1 and A2 on the loss, B1 on the
+  flag, B2 on the complement of ``clear_overflow``), whose output is
+  ``~(loss | flag & ~clear_overflow)``.
+* The reset, one NOR2 of that output and ``~core_rst_n``. The inverted reset
+  is taken from the partition's reset buffer net (``net1622``, output of
+  ``rebuffer1622``) through the BUFx4 of both clusters, for hold.
+* The register, cluster 21's spare ``SDFHx1`` with the NOR2's output at ``D``.
+  Its ``QN`` gives ``~overflow_seen`` and keeps driving the next scan input of
+  its chain, and one INV gives the flag.
+* The read, a NAND2 of ``u_regs._0247_`` and the flag, and an AO22 with its B
+  pins on the tie (an AND2) of ``u_regs._0264_`` and the NAND2's output. The
+  AO22 drives the input of ``u_regs._1304_``, whose ``A`` pin moves from
+  ``u_regs._0264_`` to the new net. ``rb_rdata[3]`` so loads 1 where release
+  1.2 loaded 1, and also when the read condition and the flag are both 1.
+
+That makes 14 combinational spares and the spare flip-flop, 15 cells. The
+design review (R31) estimated about 24 two-input gates built from the
+registers, and about 19 with a decode net. It assumed true-polarity register
+outputs and a read term built from ``req_q``, ``we_q``, ``addr_q`` and the lane
+acknowledges, up to 16 gates. The netlist holds the whole read condition as
+one net, not only the decode, so the read term takes two cells. The complement
+outputs suit the cluster's inverting cells, so the OR needs no inverter pairs
+and the sticky term is one AOI22.
+
+.. list-table:: Cells of the flag against the estimate of design review R31
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - part
+     - cells
+     - estimate
+   * - OR of the seven loss bits
+     - 7
+     - 6
+   * - sticky term and reset
+     - 2 (AOI22, NOR2)
+     - 2
+   * - reset delay for hold
+     - 2 (BUFx4)
+     - 0
+   * - flag from ``QN``
+     - 1 (INV)
+     - 0
+   * - read term
+     - 2 (NAND2, AO22)
+     - up to 16
+   * - total, without the flip-flop
+     - 14
+     - about 24
+
+A cluster holds seven cells that combine signals, so the ten of the flag take
+two clusters. Four clusters stand among the cells of ``link_regs``, the pockets
+beside the FIFO (18 to 21). The flag uses 19 and 21 on the east side,
+nearest to the cells that drive ``rb_rdata[3]`` and to its register (about
+5 um from cluster 21), and 18 and 20 stay whole.
+
+The change is mapped gate by gate in the stage's gate table
+(``flow/mtr_link/eco_gates.tsv``). ``make link-metal-eco`` applies it to
+release 1.2's final partition and writes the gate table as applied, with the
+netlist's names of the nets. The table below is written from that list of
+run 016. New nets are named ``eco_`` and their gate (``eco_loss_01``), and a
+complement output is written as ``~``.
+
+.. list-table:: Gate table of release 1.2.1 in run 016
+   :header-rows: 1
+   :widths: 14 18 28 40
+
+   * - gate
+     - cell
+     - function
+     - inputs
+   * - ``loss_01``
+     - ``spare_19_nand0``
+     - ``overflow_add[0] | [1]``
+     - ``~overflow_add[0]`` (``_00230_``), ``~overflow_add[1]``
+       (``_00231_``)
+   * - ``loss_23``
+     - ``spare_19_nand1``
+     - ``overflow_add[2] | [3]``
+     - ``~overflow_add[2]`` (``_00232_``), ``~overflow_add[3]``
+       (``_00233_``)
+   * - ``loss_45``
+     - ``spare_19_aoi22``
+     - ``overflow_add[4] | [5]``
+     - A1 ``~overflow_add[4]`` (``_00234_``), A2 ``~overflow_add[5]``
+       (``_00235_``), B1 and B2 on the tie
+   * - ``loss_6``
+     - ``spare_19_inv0``
+     - ``overflow_add[6]``
+     - ``~overflow_add[6]`` (``_00236_``)
+   * - ``none_0123``
+     - ``spare_19_nor0``
+     - no loss in bits 0 to 3
+     - ``loss_01``, ``loss_23``
+   * - ``none_456``
+     - ``spare_19_nor1``
+     - no loss in bits 4 to 6
+     - ``loss_45``, ``loss_6``
+   * - ``loss``
+     - ``spare_21_nand0``
+     - ``overflow_add != 0``
+     - ``none_0123``, ``none_456``
+   * - ``keep_n``
+     - ``spare_21_aoi22``
+     - ``~(loss | flag & ~clear_overflow)``
+     - A1 and A2 ``loss``, B1 ``flag``, B2 ``~clear_overflow``
+       (``u_regs._0194_``)
+   * - ``reset_late``
+     - ``spare_19_buf``
+     - ``~core_rst_n``, delayed
+     - reset buffer net ``net1622``
+   * - ``reset_later``
+     - ``spare_21_buf``
+     - ``~core_rst_n``, delayed
+     - ``reset_late``
+   * - ``flag_next``
+     - ``spare_21_nor0``
+     - next ``overflow_seen``
+     - ``reset_later``, ``keep_n``
+   * - ``flag_q``
+     - ``spare_21_flop``
+     - ``~overflow_seen`` at ``QN``
+     - ``D`` on ``flag_next``; ``QN`` stays on its chain
+       (``spare_21_flop_scan_out``)
+   * - ``flag``
+     - ``spare_21_inv0``
+     - ``overflow_seen``
+     - ``spare_21_flop_scan_out``
+   * - ``read_n``
+     - ``spare_21_nand1``
+     - ``~(read & flag)``
+     - read condition ``u_regs._0247_``, ``flag``
+   * - ``rdata3_n``
+     - ``spare_21_ao22``
+     - ``~`` next ``rb_rdata[3]``
+     - A1 ``u_regs._0264_``, A2 ``read_n``, B1 and B2 on the tie; drives
+       ``u_regs._1304_`` ``A``
+
+Each spare taken gets a line ``used`` *instance* *gate* in the changed
+partition's spare plan, 15 lines, 7 in cluster 19 and 8 in cluster 21. Every
+cell keeps its name, master and place (the stage counted none added, removed,
+moved or resized in run 016), and the spare flip-flop keeps its clock, its
+chain and its place in the chain.
+
+The stage routes only the nets whose connections change and holds every other
+net. Run 016 changed 28 nets.
+
+.. list-table:: Changed nets of run 016
+   :header-rows: 1
+   :widths: 14 8 78
+
+   * - kind
+     - nets
+     - wiring
+   * - new
+     - 14
+     - routed whole on M2 to M4, reaching the pins through V1
+   * - branch
+     - 11
+     - every existing piece kept and a branch routed from the net's own
+       shapes to its new spare input: the seven ``overflow_add`` nets,
+       ``clear_overflow``'s, the reset buffer net, the read condition and
+       the spare flip-flop's ``QN`` net
+   * - tie
+     - 2
+     - the tie nets of clusters 19 and 21, routed again to the inputs that
+       stay on them (103 pieces removed and 73 added)
+   * - moved
+     - 1
+     - ``u_regs._0264_``, which lost the input of ``u_regs._1304_`` and was
+       routed again whole (its 2 old pieces removed)
+
+.. figure:: images/mtr_link_eco.png
+   :width: 60%
+
+   The partition around ``link_regs`` after the change in run 016, with the
+   changed nets by kind, the used and free spares, and clusters 19 and 21
+   magnified (``make link-eco-picture``)
+
+The tie nets' old pieces and the two of ``u_regs._0264_`` are the only wire
+removed. The changed wires lie on M2 to M4 and their vias, and the vias onto
+the pins carry M1 landings, so the masks of M1 to M4 and V1 to V3 change and
+every other mask stays. Sign-off's frozen check of the changed partition
+holds V4 and every layer above it, the placement, the base layers, the pins,
+the outline and the clock tree against release 1.2. ``make check-eco-wiring`` compares the wiring with release 1.2's
+net by net, and in run 016 it found the 28 listed nets changed, none on M5 or
+above, and no piece taken from a branch net.
+
+The reset path is the shortest of the new paths. In a trial of the stage
+with the NOR2 fed straight from ``net1622``, the stage's own timing missed
+hold at the spare flip-flop's ``D`` by 2.8 ps at FF and 0.2 ps at SS. The two
+spare BUFx4 on the way, one in each cluster, add about 40 ps at FF, and no
+cell is added. In run 016 the stage's own timing, on the flow's extraction,
+gave the new paths these slacks.
+
+.. list-table:: New paths in the stage's own timing of run 016
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - path
+     - setup at SS
+     - hold at FF
+   * - into the spare flip-flop's ``D`` (worst from ``core_rst_n``)
+     - +571.8 ps
+     - +36.9 ps
+   * - spare flip-flop through the sticky term to its own ``D``
+     - not reported
+     - +55.5 ps
+   * - into ``rb_rdata[3]``'s ``D`` (setup from ``core_rst_n``, hold from
+       the spare flip-flop)
+     - +184.2 ps
+     - +84.4 ps
+
+The partition's worst slacks in the same analysis stayed those of release
+1.2's final stage of the same build, setup +69.3 ps at SS and hold +14.6 ps
+at FF. The flow's extraction reads setup lower than sign-off's, which gave
+release 1.2's partition +82.2 ps at SS and +14.5 ps of hold at FF in run
+``link-015``. In sign-off the changed partition keeps XXX ps of setup at SS
+and XXX ps of hold at FF, against the targets of +70 ps and +10 ps.
+
+The spare check of the changed partition (``make check-spares-eco``) passes
+on run 016 with the 15 used marks, and reports the reach twice. With every
+cluster it is that of release 1.2, at most 17.36 um. With clusters 19 and 21
+left out, 20 clusters are left, the worst function cell lies 47.71 um from
+one, and 2,149 of the 23,890 function cells lie beyond the 20 um bar, all in
+the northeast of the rows that clusters 19 and 21 served. The check leaves a used
+cluster out whole, although cluster 19 still holds an INV, an OAI22, an AO22,
+an XOR and its flip-flop, and cluster 21 an INV, a NOR2, an OAI22 and an XOR.
+A later fix near ``link_regs`` uses these or clusters 18 and 20.
 
 Partition port budgets
 ----------------------
