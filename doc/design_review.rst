@@ -378,3 +378,80 @@ found.
        stretch gets clusters at most a pitch apart, one in each pocket
        beside the FIFO.
      - the partition's reach in ``make check-spares``
+
+The metal-only change of release 1.2.1 was read against the requirements, the
+plan and the partition as built, with the flag's cases and its mapping worked
+through the netlist. R30 to R33 were found. Hold on the new paths, the layers
+of the source nets, the top's hold on the partition's new views, and DRC and
+LVS of the reroute were left to the runs.
+
+.. list-table:: Findings on the metal-only change of release 1.2.1
+   :header-rows: 1
+   :widths: 5 8 32 33 22
+
+   * - no.
+     - severity
+     - failing case
+     - resolution
+     - covered by
+   * - R30
+     - high
+     - ``rb_rdata`` has a synchronous reset and gives the histogram
+       acknowledges priority over a plain read. A read term of ``req_q``,
+       ``we_q``, ``addr_q`` and the flag ORed into the data input of
+       ``rb_rdata[3]`` loads 1 where the patched RTL loads 0, in a
+       ``LINK_STATUS`` read with ``core_rst_n`` low in the next cycle or one
+       that meets a lane's acknowledge, so equivalence fails on
+       ``rb_rdata[3]``.
+     - The read term is the flag and the condition under which
+       ``rb_rdata[2]`` loads ``fifo_empty``: core reset released, no lane
+       acknowledging and a plain read of ``LINK_STATUS``. The netlist holds
+       that condition as one net, ``u_regs._0247_``, which the change taps
+       (specification, section Overflow flag of release 1.2.1).
+     - sign-off's equivalence of the changed partition against the
+       resynthesized patched RTL; the patched testbench's ``test=XXX`` (a
+       ``LINK_STATUS`` read in the first cycle after a core reset) and
+       ``test=XXX`` (beside a histogram read) on the patched RTL and the
+       changed final netlist
+   * - R31
+     - medium
+     - Built from the registers, the logic takes about 24 two-input gates
+       (6 for the OR of seven bits, 2 for the sticky term, up to 16 for the
+       read term). A cluster holds seven cells that combine signals, so the
+       two or three clusters first planned hold 14 or 21.
+     - Four clusters or more nearest ``link_regs``, mapped gate by gate in a
+       table. As built the change takes 14 combinational spares and the
+       spare flip-flop of clusters 19 and 21, because the netlist holds the
+       whole read condition as one net and the registers' complement
+       outputs suit the cluster's inverting cells.
+     - the gate table in the specification (section Overflow flag of release
+       1.2.1); the changed partition's spare plan with its 15 used marks
+   * - R32
+     - medium
+     - A used spare that keeps its name fails the project's spare check
+       (input off its tie, output loaded). Taken out of the plan it fails as
+       a spare that the plan lacks, and renamed, as the integration notes
+       said, it fails sign-off's frozen check as a removed and an added cell
+       and a renamed clock sink.
+     - Used spares keep their names and places, and the spare plan gains a
+       ``used`` mark that the spare check reads. The integration notes
+       (section Metal-only fixes) follow.
+     - ``make check-spares-eco`` on the changed partition (run 016: 15 used
+       in clusters 19 and 21, pass); ``make check-spares-selftest``, whose
+       fix without its used marks fails; sign-off's frozen check of the
+       changed partition
+   * - R33
+     - medium
+     - About 21 existing nets gain a spare input (the loss bits, the clear,
+       the reset net, the read registers and the flip-flop's output net), and
+       none was in the list of rerouted nets. Routed again whole, any of
+       their M5 or M6 segments would be redrawn, against the target of no
+       change on M5 and above.
+     - A net that gains a pin keeps every piece of its wiring, and the
+       router adds a branch from its own shapes on M2 to M4. The count of
+       changed nets is reported. As built 11 nets gain a pin, because the
+       read taps one net, and 28 change in all.
+     - sign-off's frozen check of the changed partition, which holds V4 and
+       every layer above it; ``make check-eco-wiring`` (run 016: the 28
+       listed nets change and no other, none on M5 or above, no piece taken
+       from a branch net), which has no self-test on a bad input yet
