@@ -573,14 +573,69 @@ rules, and every other spare is held as before. A mark on an instance that the
 plan lacks, or on a spare that is still wired as a spare, fails the check. The
 reach is given twice, with every cluster and with each cluster that holds a
 used cell left out. Only the first is held to the bar, and the second tells
-what is left for later fixes. The changed partition of release 1.2.1 is
-checked by ``make check-spares-eco``, which also requires its plan to be
-release 1.2's plan with the marks added. The fixed level must pass sign-off
-again.
+what is left for later fixes. The changed partition of release 1.2.1
+(section Release 1.2.1) is checked by ``make check-spares-eco``, which also
+requires its plan to be release 1.2's plan with the marks added. The fixed
+level must pass sign-off again.
 
 A metal-only fix must not move or resize a cell, add a cell, change the order
 or length of a chain, or change the clock of a ``tck`` spare.
 
+
+Release 1.2.1
+=============
+
+Release 1.2.1 adds ``overflow_seen``, bit 3 of each partition's
+``LINK_STATUS`` (interface description, section Partition registers), as a
+metal-only change of ``mtr_link`` on release 1.2's routed partition. The flag
+is built from 15 spares of clusters 19 and 21 (specification, section Overflow
+flag of release 1.2.1), and no cell is added, removed, moved or resized.
+
+A chip whose base layers follow release 1.2 takes the change with new masks
+of M1 to M4 and V1 to V3. They differ from release 1.2's only inside the
+partition, in each of its eight placements (``u_link0`` to ``u_link7``), and
+every other mask stays. Nothing of the top's own layout changes: its cells,
+wiring, pins and grid are those of release 1.2, and its GDS is merged again
+with the changed partition.
+
+.. list-table:: Hand-off views of release 1.2.1 against release 1.2
+   :header-rows: 1
+   :widths: 36 64
+
+   * - view
+     - release 1.2.1
+   * - ``mtr_link/mtr_link.gds``
+     - changed on M1 to M4 and V1 to V3
+   * - ``mtr_top/mtr_top.gds``
+     - merged again with the changed partition, the top's own shapes
+       unchanged
+   * - ``mtr_link/mtr_link.v``
+     - changed, the 15 used spares and the input of ``u_regs._1304_``
+       connected to the flag's nets
+   * - ``mtr_link/mtr_link_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - written again from the changed layout
+   * - ``mtr_link/mtr_link_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - extracted again from the changed layout
+   * - ``spares/mtr_link.tsv``
+     - with the ``used`` column, which names the gate of each of the 15
+       used spares
+   * - ``mtr_link/mtr_link.lef`` and the partition's pins
+     - unchanged
+   * - ``LEVEL/LEVEL_chains.txt``
+     - unchanged, every chain with the same length and order
+
+The partition's abstract and pins equal release 1.2's, which XXX shows. The
+top is timed again on the partition's new views. In sign-off it keeps XXX ps
+of setup at SS and XXX ps of hold at SS and XXX ps at FF, and flat timing on
+the final netlists gives XXX ps of setup and XXX ps of hold. The scan shift
+simulation through every chain and the MBIST simulation on the changed final
+netlists end in XXX.
+
+The ``ID`` register is unchanged, so firmware cannot tell release 1.2.1 from
+release 1.2 by reading it, and on release 1.2 bit 3 reads 0. Clusters 19 and
+21 hold the change, and with them left out the partition's worst reach is
+47.71 um in run 016. A later fix in the northeast of the partition uses their free cells
+or clusters 18 and 20.
 
 Release 1.2
 ===========
