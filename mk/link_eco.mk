@@ -1,7 +1,7 @@
 ECO_BUILD := $(BUILD)/mtr_link_eco
 ECO_ENV = FLOW_BLOCK=mtr_link FLOW_BUILD=$(ECO_BUILD) FLOW_BASE=$(LINK_BUILD) FLOW_HOOKS=$(PNR_HOOKS)
 
-.PHONY: link-metal-eco check-eco-wiring
+.PHONY: link-metal-eco check-eco-wiring check-eco-wiring-selftest
 
 $(ECO_BUILD)/%: TOOL_THREADS = $(LINK_THREADS)
 
@@ -32,3 +32,6 @@ link-metal-eco: $(ECO_BUILD)/final.gds
 check-eco-wiring: $(ECO_BUILD)/final.def
 	python3 scripts/check_eco_wiring.py --base $(LINK_BUILD)/final.def --changed $(ECO_BUILD)/final.def \
 		--nets $(ECO_BUILD)/eco_nets.txt --report $(ECO_BUILD)/eco_wiring.txt
+
+check-eco-wiring-selftest:
+	python3 scripts/eco_wiring_selftest.py $(BUILD)/checks/eco-wiring-selftest

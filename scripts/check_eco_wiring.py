@@ -76,6 +76,8 @@ def parse_path(text, pieces, path, name):
         elif token.startswith("VIRTUAL"):
             index += 1
         else:
+            if not re.match(r"VIA\d\d", token):
+                raise DefError(f"{path}: net {name}: unread word {token}")
             if last is None:
                 raise DefError(f"{path}: net {name}: via {token} before any point")
             pieces[(token, *last)] += 1
@@ -186,9 +188,13 @@ def main():
         layers = set()
         for piece in list(removed) + list(added):
             layers |= piece_layers(piece)
-        lines.append(f"{name} {kind or 'unlisted'} pieces {sum(before['pieces'].values())} -> "
+        base_layers = set()
+        for piece in before["pieces"]:
+            base_layers |= piece_layers(piece)
+        lines.append(f"{name} {kind or 'unlisted'} base layers {','.join(sorted(base_layers)) or '-'}, "
+                     f"pieces {sum(before['pieces'].values())} -> "
                      f"{sum(after['pieces'].values())}, removed {sum(removed.values())}, added "
-                     f"{sum(added.values())}, layers {','.join(sorted(layers)) or '-'}")
+                     f"{sum(added.values())}, changed on {','.join(sorted(layers)) or '-'}")
         if kind is None:
             faults.append(f"{name}: wiring or pins changed, but the net is not in the change's list")
         if layers - free:
