@@ -46,19 +46,31 @@ def signoff_report(folder):
 
 # views, netlists, parasitics and chain lists
 
-def set_files(build, signoff):
+# Where each release takes a level's layout and views in the build folder. Release 1.2.1
+# changes the partition in its metal layers only, and the top takes the changed partition
+# into its GDS; the top's own views, and both chain lists, stay release 1.2's.
+RELEASES = {
+    "1.2": {"mtr_link": ("mtr_link/final.gds", "mtr_link/views", "mtr_link/chains.txt"),
+            "mtr_top": ("mtr_top/final.gds", "mtr_top/views", "mtr_top/chains.txt")},
+    "1.2.1": {"mtr_link": ("mtr_link_eco/final.gds", "mtr_link_eco/views", "mtr_link/chains.txt"),
+              "mtr_top": ("mtr_top_eco/final.gds", "mtr_top/views", "mtr_top/chains.txt")},
+}
+
+
+def set_files(build, signoff, release="1.2"):
     """Map of each level's file in the set to the file it is copied from."""
     files = {}
     for level in LEVELS:
-        views = build / level / "views"
+        layout, views, chains = RELEASES[release][level]
+        views = build / views
         run = signoff[level]
-        files[f"{level}/{level}.gds"] = build / level / "final.gds"
+        files[f"{level}/{level}.gds"] = build / layout
         files[f"{level}/{level}.lef"] = views / f"{level}.lef"
         files[f"{level}/{level}.v"] = run / "layout" / "final.v"
         for corner in CORNERS:
             files[f"{level}/{level}_{corner}.lib"] = views / f"{level}_{corner}.lib"
             files[f"{level}/{level}_{corner}.spef"] = run / "parasitics" / f"{corner}.spef"
-        files[f"{level}/{level}_chains.txt"] = build / level / "chains.txt"
+        files[f"{level}/{level}_chains.txt"] = build / chains
     return files
 
 
@@ -83,11 +95,19 @@ def collect(args):
             raise Failure(f"{signoff[level]}/report.json names no layout file")
         print(f"{level}: {checked} layout and view files equal those in sign-off's report")
 
-    for name, source in set_files(build, signoff).items():
+    # The top merges the partition's view, so the view must be the changed layout itself.
+    if args.release != "1.2":
+        layout = build / RELEASES[args.release]["mtr_link"][0]
+        view = build / RELEASES[args.release]["mtr_link"][1] / "mtr_link.gds"
+        if sha256(need(layout)) != sha256(need(view)):
+            raise Failure(f"{view} differs from {layout}")
+
+    files = set_files(build, signoff, args.release)
+    for name, source in files.items():
         target = out / name
         target.parent.mkdir(parents=True, exist_ok=True)
         shutil.copyfile(need(source), target)
-    print(f"copied {len(set_files(build, signoff))} files into {out}")
+    print(f"copied {len(files)} files of release {args.release} into {out}")
 
 
 # spare list of each level, as placed in its final layout
@@ -388,6 +408,228 @@ def table(args):
         raise Failure(f"{len(problems)} read-back figures fail")
 
 
+# abstract of the changed partition against the earlier release
+
+def lef_statement(line):
+    words = line.split()
+    for index, word in enumerate(words):
+        try:
+            words[index] = f"{float(word):g}"
+        except ValueError:
+            pass
+    return " ".join(words)
+
+
+def lef_macro(path, macro):
+    """Header statements, pins and obstructions of one macro, with numbers and spacing
+    made uniform and comments dropped."""
+    lines = [line.split("#", 1)[0].strip() for line in need(path).read_text().splitlines()]
+    lines = [line for line in lines if line]
+    if f"MACRO {macro}" not in lines:
+        raise Failure(f"{path}: no macro {macro}")
+    index = lines.index(f"MACRO {macro}") + 1
+    header, pins, obstructions = [], {}, []
+    while index < len(lines) and lines[index] != f"END {macro}":
+        line = lines[index]
+        if line.startswith("PIN "):
+            name = line.split()[1]
+            body = []
+            index += 1
+            while index < len(lines) and lines[index] != f"END {name}":
+                body.append(lef_statement(lines[index]))
+                index += 1
+            pins[name] = body
+        elif line == "OBS":
+            index += 1
+            while index < len(lines) and lines[index] != "END":
+                obstructions.append(lef_statement(lines[index]))
+                index += 1
+        else:
+            header.append(lef_statement(line))
+        index += 1
+    if index >= len(lines):
+        raise Failure(f"{path}: macro {macro} has no end")
+    if not pins:
+        raise Failure(f"{path}: macro {macro} has no pins")
+    return header, pins, obstructions
+
+
+def abstract(args):
+    level = "mtr_link"
+    before = Path(args.before_lef)
+    after = Path(args.set) / level / f"{level}.lef"
+    old, new = lef_macro(before, level), lef_macro(after, level)
+    differences = []
+    for statement in sorted(set(old[0]).symmetric_difference(new[0])):
+        differences.append(f"macro statement {statement}: only in release "
+                           f"{args.before_release if statement in old[0] else args.release}")
+    for name in sorted(set(old[1]) - set(new[1])):
+        differences.append(f"pin {name}: only in release {args.before_release}")
+    for name in sorted(set(new[1]) - set(old[1])):
+        differences.append(f"pin {name}: only in release {args.release}")
+    for name in sorted(set(old[1]) & set(new[1])):
+        if old[1][name] != new[1][name]:
+            first = next((index for index, (a, b) in enumerate(zip(old[1][name], new[1][name])) if a != b),
+                         min(len(old[1][name]), len(new[1][name])))
+            shown_old = old[1][name][first] if first < len(old[1][name]) else "(end)"
+            shown_new = new[1][name][first] if first < len(new[1][name]) else "(end)"
+            differences.append(f"pin {name}: '{shown_old}' in release {args.before_release}, "
+                               f"'{shown_new}' in release {args.release}")
+    if old[2] != new[2]:
+        differences.append(f"obstructions: {len(old[2])} statements in release {args.before_release}, "
+                           f"{len(new[2])} in release {args.release}, "
+                           f"{len(set(old[2]).symmetric_difference(new[2]))} not in both")
+    same_bytes = sha256(before) == sha256(after)
+    verdict = (f"abstract of {level}: " + ("changed" if differences else "equal")
+               + f" against release {args.before_release}")
+    lines = [verdict,
+             f"release {args.before_release}: {shown(before)} sha256 {sha256(before)}",
+             f"release {args.release}: {level}/{level}.lef of this set sha256 {sha256(after)}",
+             f"compared: macro statements ({len(new[0])}), pins with direction, use and shapes ({len(new[1])}), "
+             f"obstructions ({len(new[2])}), with comments and spacing left out",
+             "the files are equal byte for byte" if same_bytes else "the files differ in bytes"]
+    if differences:
+        lines += ["", f"{len(differences)} differences:"] + differences
+    (Path(args.set) / "eco").mkdir(exist_ok=True)
+    (Path(args.set) / "eco" / "abstract.txt").write_text("\n".join(lines) + "\n")
+    print("\n".join(lines[:1] + differences[:20]))
+    if differences:
+        raise Failure(f"the abstract of {level} changed against release {args.before_release}, see eco/abstract.txt")
+
+
+# summary of the metal-only change: gate table, changed nets, masks and timing
+
+NET_KINDS = ("new", "branch", "tie", "moved")
+
+
+def words_of(path):
+    rows = []
+    for number, line in enumerate(need(path).read_text().splitlines(), 1):
+        if line.strip() and not line.lstrip().startswith("#"):
+            rows.append((number, line.split()))
+    return rows
+
+
+def gate_table(path):
+    """Rows of spare, master, pin and net. A header line, if present, gives the columns."""
+    rows = words_of(path)
+    columns = ["spare", "master", "pin", "net"]
+    if rows and "spare" in rows[0][1] and "net" in rows[0][1]:
+        columns = rows[0][1]
+        rows = rows[1:]
+    missing = [name for name in ("spare", "master", "pin", "net") if name not in columns]
+    if missing:
+        raise Failure(f"{path}: the header lacks {', '.join(missing)}")
+    table = []
+    for number, words in rows:
+        if len(words) != len(columns):
+            raise Failure(f"{path}:{number}: {len(words)} fields, {len(columns)} wanted")
+        table.append(dict(zip(columns, words)))
+    if not table:
+        raise Failure(f"{path}: no gate")
+    return columns, table
+
+
+def used_spares(path):
+    used = {}
+    for number, words in words_of(path):
+        if words[0] == "used":
+            if len(words) != 3:
+                raise Failure(f"{path}:{number}: a used mark is 'used <instance> <gate>'")
+            used[words[1]] = words[2]
+    return used
+
+
+def eco_timing(before, after, releases):
+    rows = []
+    for level in LEVELS:
+        for mode in MODES:
+            for corner in CORNERS:
+                row = [level, mode, corner]
+                for check in ("setup", "hold"):
+                    old = signoff_slack(before[level], check, mode, corner)
+                    new = signoff_slack(after[level], check, mode, corner)
+                    row += [f"{old:.1f}", f"{new:.1f}", f"{new - old:+.1f}"]
+                rows.append(row)
+    header = [["level", "mode", "corner", "setup", "setup", "setup", "hold", "hold", "hold"],
+              ["", "", ""] + [*releases, "change"] * 2]
+    widths = [max(len(row[column]) for row in header + rows) for column in range(len(header[0]))]
+    rule = "  ".join("=" * width for width in widths)
+
+    def line(row):
+        return "  ".join(f"{cell:<{width}}" if column < 3 else f"{cell:>{width}}"
+                         for column, (cell, width) in enumerate(zip(row, widths))).rstrip()
+
+    return [rule] + [line(row) for row in header] + [rule] + [line(row) for row in rows] + [rule]
+
+
+def eco(args):
+    build = Path(args.build)
+    stage = build / "mtr_link_eco"
+    out = Path(args.set) / "eco"
+    out.mkdir(exist_ok=True)
+    for name, target in (("eco_gates.txt", "gates.txt"), ("eco_nets.txt", "nets.txt"),
+                         ("eco_summary.txt", "stage_summary.txt")):
+        shutil.copyfile(need(stage / name), out / target)
+
+    # gate table against the used marks of the spare plan
+    columns, gates = gate_table(stage / "eco_gates.txt")
+    spares_used = sorted({gate["spare"] for gate in gates})
+    used = used_spares(stage / "spares.txt")
+    if set(used) != set(spares_used):
+        unmarked = sorted(set(spares_used) - set(used))
+        unused = sorted(set(used) - set(spares_used))
+        raise Failure(f"the gate table and the used marks of {stage}/spares.txt disagree: "
+                      + "; ".join(part for part in (
+                          f"{len(unmarked)} spares in the table without a mark ({', '.join(unmarked[:5])})"
+                          if unmarked else "", f"{len(unused)} marked and not in the table ({', '.join(unused[:5])})"
+                          if unused else "") if part))
+
+    # changed nets
+    nets = []
+    for number, words in words_of(stage / "eco_nets.txt"):
+        if len(words) != 2 or words[1] not in NET_KINDS:
+            raise Failure(f"{stage}/eco_nets.txt:{number}: not '<net> <kind>' with a kind of {', '.join(NET_KINDS)}")
+        nets.append(words)
+    if not nets:
+        raise Failure(f"{stage}/eco_nets.txt: no changed net")
+    if len({net for net, _ in nets}) != len(nets):
+        raise Failure(f"{stage}/eco_nets.txt names a net twice")
+    kinds = Counter(kind for _, kind in nets)
+
+    # masks and abstract, as the steps before wrote them
+    masks = need(out / "masks.txt").read_text().splitlines()
+    lef = need(out / "abstract.txt").read_text().splitlines()
+    if not masks[0].startswith("masks of mtr_link: ") or not lef[0].startswith("abstract of mtr_link: "):
+        raise Failure("eco/masks.txt or eco/abstract.txt not understood")
+
+    before = {"mtr_link": signoff_report(args.before_link), "mtr_top": signoff_report(args.before_top)}
+    after = {"mtr_link": signoff_report(args.signoff_link), "mtr_top": signoff_report(args.signoff_top)}
+    timing = eco_timing(before, after, (args.before_release, args.release))
+
+    width = [max(len(gate[column]) for gate in gates + [dict(zip(columns, columns))]) for column in columns]
+    lines = [f"Metal-only change of mtr_link, release {args.release} against release {args.before_release}",
+             f"written by make handoff from {shown(stage)} and the sign-off runs {args.run_label}",
+             "",
+             lef[0] + " (eco/abstract.txt)"]
+    lines += masks[:4] + ["(eco/masks.txt)", ""]
+    lines += [f"Gate table as applied (eco/gates.txt): {len(gates)} pins on {len(spares_used)} spare cells, "
+              "each marked used in the spare plan", ""]
+    lines += ["  ".join(cell.ljust(size) for cell, size in zip(columns, width)).rstrip()]
+    lines += ["  ".join(gate[column].ljust(size) for column, size in zip(columns, width)).rstrip() for gate in gates]
+    lines += ["", f"Changed nets (eco/nets.txt): {len(nets)}, "
+              + ", ".join(f"{kind} {kinds[kind]}" for kind in NET_KINDS if kinds[kind]), ""]
+    lines += [f"{net}  {kind}" for net, kind in nets]
+    lines += ["", f"Worst slack in ps at sign-off, release {args.before_release} ({shown(args.before_link)} and "
+              f"{shown(args.before_top)}) and release {args.release} ({shown(args.signoff_link)} and "
+              f"{shown(args.signoff_top)}), the worse of the items CHECK/MODE/CORNER and output_CHECK/MODE/CORNER",
+              ""] + timing
+    (out / "summary.txt").write_text("\n".join(lines) + "\n")
+    print("\n".join(lines[3:8]))
+    print(f"gate table: {len(gates)} pins on {len(spares_used)} spares; changed nets: {len(nets)}")
+    print("\n".join(timing))
+
+
 # manifest
 
 def git(source, *words):
@@ -410,7 +652,7 @@ def manifest(args):
     source = Path(args.source).resolve()
     head = git(source, "rev-parse", "HEAD")
     dirty = "dirty" if git(source, "status", "--porcelain", "--untracked-files=no") else "clean"
-    lines = ["# hand-off set of mtr_link and mtr_top, written by make handoff",
+    lines = [f"# hand-off set of mtr_link and mtr_top, release {args.release}, written by make handoff",
              f"commit {head} {dirty}"]
     scripts = Path.cwd().resolve()
     if scripts != source:
@@ -418,13 +660,22 @@ def manifest(args):
         script_dirty = "dirty" if git(scripts, "status", "--porcelain", "--untracked-files=no") else "clean"
         lines.append(f"scripts {script_head} {script_dirty}")
     lines.append(f"build {shown(args.build)}")
-    for level, folder in (("mtr_link", args.signoff_link), ("mtr_top", args.signoff_top)):
-        report = Path(folder) / "report.json"
+    runs = [("sign-off", "mtr_link", args.signoff_link), ("sign-off", "mtr_top", args.signoff_top)]
+    if args.release != "1.2":
+        runs += [(f"release {args.before_release} sign-off", "mtr_link", args.before_link),
+                 (f"release {args.before_release} sign-off", "mtr_top", args.before_top)]
+    for what, level, folder in runs:
+        report = need(Path(folder) / "report.json")
         stamp = datetime.datetime.fromtimestamp(report.stat().st_mtime, datetime.timezone.utc)
         verdict = json.loads(report.read_text())["verdict"]
-        lines.append(f"sign-off {level} {shown(folder)} SIGNOFF {verdict} {stamp:%Y-%m-%d %H:%M} UTC "
+        lines.append(f"{what} {level} {shown(folder)} SIGNOFF {verdict} {stamp:%Y-%m-%d %H:%M} UTC "
                      f"report sha256 {sha256(report)}")
     lines.append(f"run {args.run_label}")
+    if args.release != "1.2":
+        lines.append(need(out / "eco" / "abstract.txt").read_text().splitlines()[0])
+        lines += need(out / "eco" / "masks.txt").read_text().splitlines()[:4]
+        summary = need(out / "eco" / "summary.txt").read_text()
+        lines += re.findall(r"^(?:Gate table|Changed nets) .*$", summary, re.M)
     for level in LEVELS:
         lines.append(spare_counts(out / "spares" / f"{level}.tsv", level))
     lines.append(f"written {datetime.datetime.now(datetime.timezone.utc):%Y-%m-%d %H:%M} UTC")
@@ -439,7 +690,8 @@ def manifest(args):
 
 def main():
     parser = argparse.ArgumentParser(description="Assemble and check the hand-off set of both levels.")
-    parser.add_argument("step", choices=["collect", "spares", "check-sdc", "tests", "tap", "table", "manifest"])
+    parser.add_argument("step", choices=["collect", "spares", "check-sdc", "tests", "tap", "table", "abstract", "eco",
+                                         "manifest"])
     parser.add_argument("--set", required=True, help="folder of the hand-off set")
     parser.add_argument("--build", help="build folder with the final layouts and views")
     parser.add_argument("--signoff-link", help="sign-off run folder of mtr_link")
@@ -450,11 +702,16 @@ def main():
     parser.add_argument("--scan", help="folder of the scan shift runs")
     parser.add_argument("--mbist", help="folder of the first memory test run on the final netlists")
     parser.add_argument("--run-label", default="in the build folder", help="name of the sign-off runs")
+    parser.add_argument("--release", default="1.2", choices=sorted(RELEASES), help="release of the set")
+    parser.add_argument("--before-release", default="1.2", help="release that the metal-only change starts from")
+    parser.add_argument("--before-link", help="sign-off run folder of that release's mtr_link")
+    parser.add_argument("--before-top", help="sign-off run folder of that release's mtr_top")
+    parser.add_argument("--before-lef", help="that release's abstract of mtr_link")
     parser.add_argument("--tolerance", type=float, default=2.0,
                         help="largest gap in ps between the read-back and the project's constraints")
     args = parser.parse_args()
     steps = {"collect": collect, "spares": spares, "check-sdc": check_sdc, "tests": tests, "tap": tap, "table": table,
-             "manifest": manifest}
+             "abstract": abstract, "eco": eco, "manifest": manifest}
     try:
         steps[args.step](args)
     except Failure as failure:
