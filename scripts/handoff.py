@@ -511,33 +511,34 @@ def words_of(path):
 
 
 def gate_table(path):
-    """Rows of spare, master, pin and net. A header line, if present, gives the columns."""
-    rows = words_of(path)
-    columns = ["spare", "master", "pin", "net"]
-    if rows and "spare" in rows[0][1] and "net" in rows[0][1]:
-        columns = rows[0][1]
-        rows = rows[1:]
-    missing = [name for name in ("spare", "master", "pin", "net") if name not in columns]
+    """Rows of gate, spare cell, pin and net, with the columns named by the header comment."""
+    lines = need(path).read_text().splitlines()
+    header = lines[0].lstrip("#").split() if lines and lines[0].startswith("#") else []
+    columns = ["gate" if name == "gate" else "cell" if name in ("cell", "spare") else name for name in header]
+    missing = [name for name in ("gate", "cell", "pin", "net") if name not in columns]
     if missing:
-        raise Failure(f"{path}: the header lacks {', '.join(missing)}")
+        raise Failure(f"{path}: the header comment does not name the columns {', '.join(missing)}")
     table = []
-    for number, words in rows:
+    for number, words in words_of(path):
         if len(words) != len(columns):
             raise Failure(f"{path}:{number}: {len(words)} fields, {len(columns)} wanted")
         table.append(dict(zip(columns, words)))
     if not table:
         raise Failure(f"{path}: no gate")
-    return columns, table
+    return table
 
 
-def used_spares(path):
-    used = {}
+def plan_spares(path):
+    """Master of each spare in the plan and the gate of each used mark."""
+    masters, used = {}, {}
     for number, words in words_of(path):
-        if words[0] == "used":
+        if words[0] == "spare" and len(words) == 10:
+            masters[words[1]] = words[2]
+        elif words[0] == "used":
             if len(words) != 3:
                 raise Failure(f"{path}:{number}: a used mark is 'used <instance> <gate>'")
             used[words[1]] = words[2]
-    return used
+    return masters, used
 
 
 def eco_timing(before, after, releases):
@@ -568,22 +569,23 @@ def eco(args):
     stage = build / "mtr_link_eco"
     out = Path(args.set) / "eco"
     out.mkdir(exist_ok=True)
-    for name, target in (("eco_gates.txt", "gates.txt"), ("eco_nets.txt", "nets.txt"),
-                         ("eco_summary.txt", "stage_summary.txt")):
+    for name, target in (("eco_gates.txt", "gates.txt"), ("eco_nets.txt", "nets.txt"), ("eco_wiring.txt", "wiring.txt")):
         shutil.copyfile(need(stage / name), out / target)
 
     # gate table against the used marks of the spare plan
-    columns, gates = gate_table(stage / "eco_gates.txt")
-    spares_used = sorted({gate["spare"] for gate in gates})
-    used = used_spares(stage / "spares.txt")
-    if set(used) != set(spares_used):
-        unmarked = sorted(set(spares_used) - set(used))
-        unused = sorted(set(used) - set(spares_used))
-        raise Failure(f"the gate table and the used marks of {stage}/spares.txt disagree: "
-                      + "; ".join(part for part in (
-                          f"{len(unmarked)} spares in the table without a mark ({', '.join(unmarked[:5])})"
-                          if unmarked else "", f"{len(unused)} marked and not in the table ({', '.join(unused[:5])})"
-                          if unused else "") if part))
+    gates = gate_table(stage / "eco_gates.txt")
+    masters, used = plan_spares(stage / "spares.txt")
+    cells = {}
+    for gate in gates:
+        if gate["cell"] not in masters:
+            raise Failure(f"{stage}/eco_gates.txt: {gate['cell']} is not a spare of the plan")
+        if cells.setdefault(gate["cell"], gate["gate"]) != gate["gate"]:
+            raise Failure(f"{stage}/eco_gates.txt: {gate['cell']} serves the gates {cells[gate['cell']]} and {gate['gate']}")
+    if used != cells:
+        wrong = sorted(cell for cell in set(used) | set(cells) if used.get(cell) != cells.get(cell))
+        raise Failure(f"the gate table and the used marks of {stage}/spares.txt disagree on {len(wrong)} spares: "
+                      + ", ".join(f"{cell} (table {cells.get(cell, '-')}, mark {used.get(cell, '-')})"
+                                  for cell in wrong[:5]))
 
     # changed nets
     nets = []
@@ -596,6 +598,10 @@ def eco(args):
     if len({net for net, _ in nets}) != len(nets):
         raise Failure(f"{stage}/eco_nets.txt names a net twice")
     kinds = Counter(kind for _, kind in nets)
+    wiring = [line for line in need(stage / "eco_wiring.txt").read_text().splitlines()
+              if re.match(r"[a-z][a-z ]+: \d+$", line)]
+    if not wiring:
+        raise Failure(f"{stage}/eco_wiring.txt: no counts")
 
     # masks and abstract, as the steps before wrote them
     masks = need(out / "masks.txt").read_text().splitlines()
@@ -607,26 +613,28 @@ def eco(args):
     after = {"mtr_link": signoff_report(args.signoff_link), "mtr_top": signoff_report(args.signoff_top)}
     timing = eco_timing(before, after, (args.before_release, args.release))
 
-    width = [max(len(gate[column]) for gate in gates + [dict(zip(columns, columns))]) for column in columns]
+    rows = [["gate", "spare", "master", "pin", "net"]]
+    rows += [[gate["gate"], gate["cell"], masters[gate["cell"]], gate["pin"], gate["net"]] for gate in gates]
+    width = [max(len(row[column]) for row in rows) for column in range(5)]
     lines = [f"Metal-only change of mtr_link, release {args.release} against release {args.before_release}",
              f"written by make handoff from {shown(stage)} and the sign-off runs {args.run_label}",
              "",
              lef[0] + " (eco/abstract.txt)"]
     lines += masks[:4] + ["(eco/masks.txt)", ""]
-    lines += [f"Gate table as applied (eco/gates.txt): {len(gates)} pins on {len(spares_used)} spare cells, "
-              "each marked used in the spare plan", ""]
-    lines += ["  ".join(cell.ljust(size) for cell, size in zip(columns, width)).rstrip()]
-    lines += ["  ".join(gate[column].ljust(size) for column, size in zip(columns, width)).rstrip() for gate in gates]
+    lines += [f"Gate table as applied (eco/gates.txt): {len(set(cells.values()))} gates on {len(cells)} spare cells, "
+              f"{len(gates)} pins, each cell marked used in the spare plan", ""]
+    lines += ["  ".join(cell.ljust(size) for cell, size in zip(row, width)).rstrip() for row in rows]
     lines += ["", f"Changed nets (eco/nets.txt): {len(nets)}, "
               + ", ".join(f"{kind} {kinds[kind]}" for kind in NET_KINDS if kinds[kind]), ""]
     lines += [f"{net}  {kind}" for net, kind in nets]
+    lines += ["", "wiring against release 1.2 net by net (eco/wiring.txt):"] + wiring
     lines += ["", f"Worst slack in ps at sign-off, release {args.before_release} ({shown(args.before_link)} and "
               f"{shown(args.before_top)}) and release {args.release} ({shown(args.signoff_link)} and "
               f"{shown(args.signoff_top)}), the worse of the items CHECK/MODE/CORNER and output_CHECK/MODE/CORNER",
               ""] + timing
     (out / "summary.txt").write_text("\n".join(lines) + "\n")
     print("\n".join(lines[3:8]))
-    print(f"gate table: {len(gates)} pins on {len(spares_used)} spares; changed nets: {len(nets)}")
+    print(f"gate table: {len(cells)} spares, {len(gates)} pins; changed nets: {len(nets)}")
     print("\n".join(timing))
 
 
