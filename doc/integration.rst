@@ -222,13 +222,15 @@ Hand-off set
 ============
 
 ``make handoff`` collects the delivery of both levels into one folder,
-``build/handoff``, from the final layouts, their views and the sign-off runs of
-the same build. It runs sign-off first for a level whose report is missing or
-older than its layout. The target fails when a file is missing, when a layout
-or view differs from the one that sign-off's report hashes, when sign-off did
-not pass, or when one of the checks below fails. The logs and path reports of
-its timing sessions stay in ``build/handoff-work``. On the signed-off build of
-runs ``link-012`` and ``top-012`` the set took 6 to 8 minutes on four cores.
+``build/handoff-1.2.1``, from the final layouts, their views and the sign-off
+runs of the same build. ``make handoff HANDOFF_RELEASE=1.2`` builds release
+1.2's set in ``build/handoff-1.2`` from the same build folder. The target runs
+sign-off first for a level whose report is missing or older than its layout.
+It fails when a file is missing, when a layout or view differs from the one
+that sign-off's report hashes, when sign-off did not pass, or when one of the
+checks below fails. The logs and path reports of its timing sessions stay in
+``build/handoff-work-1.2.1`` (or ``-1.2``). On the signed-off build of runs
+``link-012`` and ``top-012`` the set took 6 to 8 minutes on four cores.
 
 .. list-table::
    :header-rows: 1
@@ -326,7 +328,86 @@ netlist lacks fails the target.
 ``make handoff-selftest`` shows each check failing on a broken input, with a
 set made before: a constraint file that sources sign-off's SDC procedures,
 one without its setup uncertainty, a port that the netlist lacks, a failed
-scan run and a layout that differs from sign-off's.
+scan run, a layout that differs from sign-off's, a top with an untied spare
+input, a partition abstract with one pin's direction changed, and a partition
+layout with a shape added on the fin layer and on M2.
+
+Metal-only change in the set
+----------------------------
+
+Release 1.2.1 changes the partition in its metal and via layers (section
+Metal-only fixes). Its set takes the changed partition from
+``build/mtr_link_eco`` and the sign-off runs ``mtr_link_eco`` and
+``mtr_top_eco``, and keeps release 1.2's stages as they are built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - files of the set
+     - taken from
+   * - ``mtr_link/mtr_link.gds``
+     - the changed layout, which must equal the view that the top merges
+   * - ``mtr_link/mtr_link.v`` and SPEF
+     - the sign-off run ``mtr_link_eco``
+   * - ``mtr_link/mtr_link.lef`` and Liberty
+     - the changed partition's views, ``build/mtr_link_eco/views``
+   * - ``mtr_top/mtr_top.gds``
+     - the top merged again with the changed partition,
+       ``build/mtr_top_eco/final.gds``
+   * - ``mtr_top/mtr_top.v`` and SPEF
+     - the sign-off run ``mtr_top_eco``
+   * - ``mtr_top`` LEF and Liberty, both chain lists
+     - release 1.2's, which the change leaves as they are
+   * - ``spares/mtr_link.tsv``
+     - the spare check on the changed layout and its plan with the used marks
+
+The constraint files of the top are written and read back with the changed
+partition's timing views, and the scan shift and memory test runs use the
+changed partition's final netlists. The shift runs in ``build/scan-eco`` on a
+netlist written from ``build/mtr_link_eco/final.odb``, and the memory test in
+``build/own-checks/mbist-eco`` on the netlists of the two sign-off runs with
+the patched testbench in ``build/eco/src``.
+
+The set holds a folder ``eco`` with the files below. The target fails when the
+abstract differs from release 1.2's, when a layer other than M1 to M4 and
+V1 to V3 changed, when a cell is placed differently, or when the gate table
+and the plan's used marks do not name the same spares with the same gates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - file
+     - contents
+   * - ``eco/abstract.txt``
+     - the partition's LEF against release 1.2's, compared statement by
+       statement (macro, every pin with its direction, use and shapes, the
+       obstructions), equal or changed with each difference
+   * - ``eco/masks.txt``
+     - the partition's GDS against release 1.2's, every layer and datatype
+       by name, with the changed ones measured by XOR and by their labels,
+       whether the base layers changed, whether the layers above M4 changed,
+       and any cell placed differently
+   * - ``eco/gates.txt``, ``eco/nets.txt``, ``eco/wiring.txt``
+     - the gate table as the ECO stage applied it (gate, spare cell, pin,
+       net), the changed nets with their kind, and the stage's check of the
+       wiring against release 1.2 net by net
+   * - ``eco/summary.txt``
+     - the verdicts of the two comparisons, the gate table with each spare's
+       master, the changed nets with their count by kind, the wiring check's
+       counts, and the worst setup and hold slack of both levels in every
+       mode and corner at sign-off, release 1.2 beside release 1.2.1
+   * - ``MANIFEST.txt``
+     - also names release 1.2's sign-off runs and gives the verdicts of the
+       comparisons and the counts of gates and nets
+
+Base layers are V0 and every layer below M1 in the kit's layer table, with the
+cell boundary and the die area. A layer that the layout comparison finds
+different but whose XOR and labels are equal is listed as redrawn. Release
+1.2's runs are named by ``HANDOFF_BEFORE_LINK`` and ``HANDOFF_BEFORE_TOP``,
+which default to ``build/signoff/mtr_link`` and ``build/signoff/mtr_top``, and
+must have passed.
 
 
 Test from the TAP
