@@ -575,10 +575,11 @@ def eco(args):
     # gate table against the used marks of the spare plan
     gates = gate_table(stage / "eco_gates.txt")
     masters, used = plan_spares(stage / "spares.txt")
+    # A row on a cell outside the plan rewires a pin of an existing cell to the new logic.
     cells = {}
     for gate in gates:
         if gate["cell"] not in masters:
-            raise Failure(f"{stage}/eco_gates.txt: {gate['cell']} is not a spare of the plan")
+            continue
         if cells.setdefault(gate["cell"], gate["gate"]) != gate["gate"]:
             raise Failure(f"{stage}/eco_gates.txt: {gate['cell']} serves the gates {cells[gate['cell']]} and {gate['gate']}")
     if used != cells:
@@ -614,7 +615,9 @@ def eco(args):
     timing = eco_timing(before, after, (args.before_release, args.release))
 
     rows = [["gate", "spare", "master", "pin", "net"]]
-    rows += [[gate["gate"], gate["cell"], masters[gate["cell"]], gate["pin"], gate["net"]] for gate in gates]
+    rows += [[gate["gate"], gate["cell"], masters.get(gate["cell"], "(existing cell)"), gate["pin"], gate["net"]]
+             for gate in gates]
+    existing = sorted({gate["cell"] for gate in gates} - set(cells))
     width = [max(len(row[column]) for row in rows) for column in range(5)]
     lines = [f"Metal-only change of mtr_link, release {args.release} against release {args.before_release}",
              f"written by make handoff from {shown(stage)} and the sign-off runs {args.run_label}",
@@ -622,7 +625,8 @@ def eco(args):
              lef[0] + " (eco/abstract.txt)"]
     lines += masks[:4] + ["(eco/masks.txt)", ""]
     lines += [f"Gate table as applied (eco/gates.txt): {len(set(cells.values()))} gates on {len(cells)} spare cells, "
-              f"{len(gates)} pins, each cell marked used in the spare plan", ""]
+              f"each marked used in the spare plan, {len(gates)} pins in all, {len(existing)} of existing cells "
+              f"({', '.join(existing) or 'none'})", ""]
     lines += ["  ".join(cell.ljust(size) for cell, size in zip(row, width)).rstrip() for row in rows]
     lines += ["", f"Changed nets (eco/nets.txt): {len(nets)}, "
               + ", ".join(f"{kind} {kinds[kind]}" for kind in NET_KINDS if kinds[kind]), ""]
@@ -634,7 +638,8 @@ def eco(args):
               ""] + timing
     (out / "summary.txt").write_text("\n".join(lines) + "\n")
     print("\n".join(lines[3:8]))
-    print(f"gate table: {len(cells)} spares, {len(gates)} pins; changed nets: {len(nets)}")
+    print(f"gate table: {len(cells)} spares and {len(existing)} existing cells, {len(gates)} pins; "
+          f"changed nets: {len(nets)}")
     print("\n".join(timing))
 
 
