@@ -329,8 +329,9 @@ netlist lacks fails the target.
 set made before: a constraint file that sources sign-off's SDC procedures,
 one without its setup uncertainty, a port that the netlist lacks, a failed
 scan run, a layout that differs from sign-off's, a top with an untied spare
-input, a partition abstract with one pin's direction changed, and a partition
-layout with a shape added on the fin layer and on M2.
+input, a partition abstract with one pin's direction changed, a partition
+layout with a shape added on the fin layer and on M2, and the gate table of the
+change with release 1.2's plan, which has no used marks.
 
 Metal-only change in the set
 ----------------------------
@@ -369,7 +370,9 @@ netlist written from ``build/mtr_link_eco/final.odb``, and the memory test in
 ``build/own-checks/mbist-eco`` on the netlists of the two sign-off runs with
 the patched testbench in ``build/eco/src``.
 
-The set holds a folder ``eco`` with the files below. The target fails when the
+The set holds a folder ``eco`` with the files below. A row of the gate table on
+a cell outside the spare plan rewires a pin of an existing cell, such as the
+data input of the register that takes the new logic. The target fails when the
 abstract differs from release 1.2's, when a layer other than M1 to M4 and
 V1 to V3 changed, when a cell is placed differently, or when the gate table
 and the plan's used marks do not name the same spares with the same gates.

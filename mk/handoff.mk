@@ -174,8 +174,9 @@ $(HANDOFF_WORK)/opensta.%.tsv:
 # Each check of the set is seen to fail on an input that breaks it: a constraint file that
 # sources sign-off's SDC procedures, one without its setup uncertainty, a port of the specification that the
 # netlist lacks, a failed scan run, a layout that is not the one sign-off judged, a top
-# with an untied spare input, and a partition whose abstract or base layers differ from
-# release 1.2's. It needs a set made before.
+# with an untied spare input, a partition whose abstract or base layers differ from
+# release 1.2's, and a gate table on spares that the plan does not mark used. It needs a set
+# made before.
 HANDOFF_SELFTEST := $(BUILD)/handoff-selftest
 HANDOFF_CASE = python3 scripts/handoff.py --set $(HANDOFF_SELFTEST)/set
 
@@ -220,5 +221,9 @@ handoff-selftest:
 		$(HANDOFF_SELFTEST)/base_layer.gds --layer 2/0 --layer 20/0
 	$(call handoff_expect_failure,$(HANDOFF_MASKS) --before $(HANDOFF_BUILD)/mtr_link/final.gds \
 		--after $(HANDOFF_SELFTEST)/base_layer.gds --report $(HANDOFF_SELFTEST)/base_layer_masks.rpt,masks,base layers: changed (fin 2/0))
+	mkdir -p $(HANDOFF_SELFTEST)/eco-build/mtr_link_eco
+	cp $(HANDOFF_BUILD)/mtr_link_eco/eco_*.txt $(HANDOFF_SELFTEST)/eco-build/mtr_link_eco
+	cp $(HANDOFF_BUILD)/mtr_link/spares.txt $(HANDOFF_SELFTEST)/eco-build/mtr_link_eco
+	$(call handoff_expect_failure,$(HANDOFF_CASE) eco --release 1.2.1 --build $(HANDOFF_SELFTEST)/eco-build,unmarked,disagree on)
 	@grep -h 'hand-off\|: changed' $(HANDOFF_SELFTEST)/*.txt
-	@echo "hand-off set: 8 broken inputs fail on their fault"
+	@echo "hand-off set: 9 broken inputs fail on their fault"
