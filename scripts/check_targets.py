@@ -14,6 +14,17 @@ UTILIZATION_TOLERANCE = 1.0
 IR_DROP_LIMIT_PCT = 2.4
 
 CHECKS = ["slvt", "utilization", "ir_drop", "clock_slew", "rate"]
+
+# targets of the metal-only change of release 1.2.1, chosen with --only
+MODES = ("func", "shift", "capture", "mbist")
+LINK_SETUP_PS = 70.0
+LINK_HOLD_PS = 10.0
+TOP_SETUP_PS = 30.0
+TOP_HOLD_PS = 5.0
+FLAT_SETUP_PS = 20.0
+FLAT_HOLD_PS = 5.0
+FROZEN_FIGURES = ("cells_added", "cells_removed", "cells_moved", "cells_resized")
+ECO_CHECKS = ["link_slack", "top_slack", "flat_slack", "frozen_cells"]
 PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 
 
@@ -204,6 +215,66 @@ def check_clock_slew(args, report):
                                      f"and nothing measures the tree's pins yet")
 
 
+# slack targets of release 1.2.1, from the sign-off runs and the flat timing
+
+def report_figures(path):
+    data = json.loads(read_text(path))
+    return data.get("figures", {}), data.get("verdict", "no verdict")
+
+
+def check_slack_bars(report, name, level, path, bars):
+    figures, verdict = report_figures(path)
+    for mode in MODES:
+        for check, corner, bar in bars:
+            key = f"{check}_slack_{mode}_{corner}_ns"
+            value = figures.get(key)
+            if not isinstance(value, (int, float)):
+                report.line(name, False, f"{level} {mode} {corner} {check}: no {key} in {path} ({verdict})")
+                continue
+            report.line(name, value * 1000.0 >= bar,
+                        f"{level} {mode} {corner} {check} {value * 1000.0:+.1f} ps, target at least +{bar:.0f} ps, "
+                        f"from {path} ({verdict})")
+
+
+def check_link_slack(args, report):
+    check_slack_bars(report, "link_slack", "mtr_link", args.link_report,
+                     [("setup", "SS", LINK_SETUP_PS), ("hold", "FF", LINK_HOLD_PS)])
+
+
+def check_top_slack(args, report):
+    check_slack_bars(report, "top_slack", "mtr_top", args.top_report,
+                     [("setup", "SS", TOP_SETUP_PS), ("hold", "SS", TOP_HOLD_PS), ("hold", "FF", TOP_HOLD_PS)])
+
+
+def check_flat_slack(args, report):
+    rows = [line.split("\t") for line in read_text(args.flat_summary).splitlines() if line.strip()]
+    if not rows or rows[0][:4] != ["mode", "corner", "setup_ps", "hold_ps"]:
+        report.line("flat_slack", False, f"{args.flat_summary} has no header of mode, corner, setup and hold")
+        return
+    seen = set()
+    for row in rows[1:]:
+        mode, corner, setup, hold = row[0], row[1], float(row[2]), float(row[3])
+        seen.add((mode, corner))
+        report.line("flat_slack", setup >= FLAT_SETUP_PS and hold >= FLAT_HOLD_PS,
+                    f"{mode} {corner}: setup {setup:+.1f} ps, hold {hold:+.1f} ps, targets at least "
+                    f"+{FLAT_SETUP_PS:.0f} and +{FLAT_HOLD_PS:.0f} ps, from {args.flat_summary}")
+    for mode in MODES:
+        for corner in ("SS", "FF"):
+            if (mode, corner) not in seen:
+                report.line("flat_slack", False, f"{mode} {corner}: no row in {args.flat_summary}")
+
+
+# cells of the metal-only change, from sign-off's frozen figures
+def check_frozen_cells(args, report):
+    figures, verdict = report_figures(args.link_report)
+    for name in FROZEN_FIGURES:
+        value = figures.get(name)
+        if not isinstance(value, (int, float)):
+            report.line("frozen_cells", False, f"mtr_link: no {name} in {args.link_report} ({verdict})")
+            continue
+        report.line("frozen_cells", value == 0, f"mtr_link: {name} {value:g}, target 0, from {args.link_report}")
+
+
 def check_rate(args, report):
     report.skip("rate", "sustained rate bench_msgs_per_kcycle is a goal of the sign-off run, not read here")
 
@@ -220,7 +291,8 @@ def main():
     parser.add_argument("--lef", action="append", default=None,
                         help="LEF with sites and cell sizes; default the kit's cells and the SRAMs")
     parser.add_argument("--constraints", action="append", default=None, help="SDC file or folder")
-    parser.add_argument("--only", default=",".join(CHECKS), help=f"some of {','.join(CHECKS)}")
+    parser.add_argument("--flat-summary", default=str(Path(os.environ.get("BUILD", "build")) / "own-checks/flat/summary.tsv"))
+    parser.add_argument("--only", default=",".join(CHECKS), help=f"some of {','.join(CHECKS + ECO_CHECKS)}")
     args = parser.parse_args()
     if args.lef is None:
         args.lef = [str(kit_lef / f"asap7sc7p5t_28_{flavour}_1x_220121a.lef") for flavour in ("R", "L", "SL")]
@@ -229,12 +301,13 @@ def main():
         args.constraints = ["constraints"]
 
     chosen = [name for name in args.only.split(",") if name]
-    unknown = [name for name in chosen if name not in CHECKS]
+    unknown = [name for name in chosen if name not in CHECKS + ECO_CHECKS]
     if unknown or not chosen:
-        parser.error(f"unknown check {', '.join(unknown)}; choose from {','.join(CHECKS)}")
+        parser.error(f"unknown check {', '.join(unknown)}; choose from {','.join(CHECKS + ECO_CHECKS)}")
 
     checks = {"slvt": check_slvt, "utilization": check_utilization, "ir_drop": check_ir_drop,
-              "clock_slew": check_clock_slew, "rate": check_rate}
+              "clock_slew": check_clock_slew, "rate": check_rate, "link_slack": check_link_slack,
+              "top_slack": check_top_slack, "flat_slack": check_flat_slack, "frozen_cells": check_frozen_cells}
     report = Report()
     for name in chosen:
         try:
