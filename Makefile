@@ -2,7 +2,8 @@
 #
 # make test      what CI runs (see README)
 # make model     Murphi models of the tag protocol and the table pipeline
-# make signoff   every level from a clean checkout to GDS, then sign-off
+# make signoff   release 1.2 from a clean checkout, its metal-only change, then sign-off of release 1.2.1
+# make signoff-1.2  release 1.2's own sign-off
 
 SHELL := /bin/bash
 BUILD ?= build

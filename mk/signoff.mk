@@ -1,7 +1,7 @@
-# every level from a clean checkout to GDS, then sign-off and the project's own checks;
-# each step runs even when an earlier one fails, and the target fails if any did. The
+# release 1.2: every level from a clean checkout to GDS, then sign-off and the project's own
+# checks; each step runs even when an earlier one fails, and the target fails if any did. The
 # partition's floorplan is judged at placement, before its chains exist; check-scan-link
-# judges them once stitched.
+# judges them once stitched. make signoff signs off release 1.2.1 (mk/eco_signoff.mk).
 SIGNOFF_JOBS ?= 6
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the main figures.
 SIGNOFF_ARGS ?=
@@ -22,13 +22,13 @@ SIGNOFF_STEPS := \
 	"$(MAKE) report-spare-power" \
 	"$(MAKE) check-link-keys"
 
-.PHONY: signoff layouts
+.PHONY: signoff-1.2 layouts
 
 layouts:
 	$(MAKE) link-gds link-views link-equiv
 	$(MAKE) top-gds top-views top-links check-power-sources
 
-signoff: layouts
+signoff-1.2: layouts
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
 		echo "== $$step"; \
