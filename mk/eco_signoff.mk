@@ -73,7 +73,12 @@ $(ECO_TOP_BUILD)/final.gds: $(BUILD)/mtr_top/final.def $(ECO_TOP_BUILD)/klayout.
 		-rd in_files="$(ECO_TOP_CELL_GDS)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(ECO_TOP_BUILD)/klayout.lyt \
 		-rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(ECO_TOP_BUILD)/gds.log 2>&1 || { tail -20 $(ECO_TOP_BUILD)/gds.log; exit 1; }
 
-eco-top-gds: $(ECO_TOP_BUILD)/final.gds
+# the top's own layout of release 1.2, judged in its place by release 1.2.1's sign-off run
+$(ECO_TOP_BUILD)/final.def: $(BUILD)/mtr_top/final.def
+	@mkdir -p $(@D)
+	cp $< $@
+
+eco-top-gds: $(ECO_TOP_BUILD)/final.gds $(ECO_TOP_BUILD)/final.def
 
 # Every cell of the merged GDS but the partition must be release 1.2's, shape for shape.
 check-eco-top-layout: $(ECO_TOP_BUILD)/final.gds

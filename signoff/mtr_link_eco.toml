@@ -5,7 +5,7 @@ design = "designs/mtr_link_eco.json"
 [vars]
 # Changed nets of the metal-only change, one a line in build/mtr_link_eco/eco_nets.txt. The plan
 # estimates about 25. The value stands until the change is built and must then be its own count.
-eco_changed_nets = "25"
+eco_changed_nets = "28"
 
 [files]
 synth = "build/mtr_link_eco/synth.v"

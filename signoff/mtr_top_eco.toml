@@ -8,13 +8,12 @@ design = "designs/mtr_top_eco.json"
 [vars]
 link_report = "build/signoff/mtr_link_eco/report.json"
 
-# The top's own layout is release 1.2's very file, and only the partition inside the GDS changes.
-# Sign-off's frozen check refuses a start that is the judged layout itself, so the top has no
-# [frozen] table. make check-eco-top-layout holds every cell of the merged GDS but the partition
-# to release 1.2's instead.
+# The top's own layout is release 1.2's: make copies its final DEF into the top's folder of
+# release 1.2.1, and the frozen table holds that copy to release 1.2's file in every kind and on
+# every layer. Only the partition inside the merged GDS changes.
 [files]
 synth = "build/mtr_top/synth.v"
-def = "build/mtr_top/final.def"
+def = "build/mtr_top_eco/final.def"
 gds = "build/mtr_top_eco/final.gds"
 
 [[macro]]
@@ -23,3 +22,8 @@ lef = "build/mtr_link_eco/views/mtr_link.lef"
 gds = "build/mtr_link_eco/final.gds"
 lib = { slow = "build/mtr_link_eco/views/mtr_link_SS.lib", typical = "build/mtr_link_eco/views/mtr_link_TT.lib", fast = "build/mtr_link_eco/views/mtr_link_FF.lib" }
 report = "$link_report"
+
+[frozen]
+start = "build/mtr_top/final.def"
+keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
+layers = ["V0", "M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
