@@ -5,14 +5,15 @@ CI_PARTS_DIR := $(CI_DIR)/parts
 # cores of the parts that run side by side
 # Together they stay within the 15 cores of a CI machine. The layout part runs two steps at a
 # time, each on CI_LAYOUT_THREADS, so that the partition's early run overlaps its routing.
-CI_TOP_JOBS ?= 6
+CI_TOP_JOBS ?= 5
 CI_LINK_JOBS ?= 3
 CI_LAYOUT_THREADS ?= 2
 CI_CHECK_THREADS ?= 1
+CI_ECO_JOBS ?= 1
 
 # Each part runs in a make of its own and writes build folders that no other part writes. A
 # new part is one more name and line here, and its cores come out of the ones above.
-CI_PARTS := top-function link-function layout checks variants
+CI_PARTS := top-function link-function layout checks variants eco-function
 CI_PART_top-function := -j 1 test-top-function
 CI_PART_link-function := -j 1 test-link-function
 CI_PART_layout := -j 2 test-flow test-early LINK_THREADS=$(CI_LAYOUT_THREADS) TOP_THREADS=$(CI_LAYOUT_THREADS) \
@@ -20,9 +21,10 @@ CI_PART_layout := -j 2 test-flow test-early LINK_THREADS=$(CI_LAYOUT_THREADS) TO
 CI_PART_checks := -j 1 sim test-formal test-selftests SIM_THREADS=$(CI_CHECK_THREADS) FORMAL_CPUS=
 CI_PART_variants := -j 1 sim4 sim4-variants sim-tap-variants SIM_THREADS=$(CI_CHECK_THREADS) \
 	SIM_DIR=$(BUILD)/sim-variants TAP_VARIANT_DIR=$(BUILD)/sim-variants/tap
+CI_PART_eco-function := -j 1 test-eco-function
 
 .PHONY: test ci-lock test-function test-link-function test-top-function test-flow test-early test-formal \
-	test-selftests ci-link-early ci-top-early
+	test-selftests ci-link-early ci-top-early test-eco-function
 
 # Every part runs to its end, even when another fails, and make test fails if any did. A
 # part's output is kept in its log and printed whole when the part ends.
@@ -60,6 +62,10 @@ test-link-function:
 
 test-top-function:
 	signoff run signoff/mtr_top.toml --only lock,design,bench,coverage,mutants -j $(CI_TOP_JOBS) --out $(CI_DIR)/top-function
+
+# release 1.2.1: the patched bench on the patched partition RTL
+test-eco-function: eco-sources
+	signoff run signoff/mtr_link_eco.toml --only lock,design,bench -j $(CI_ECO_JOBS) --out $(CI_DIR)/eco-function
 
 # The partition through global placement with its failure checks, its spare cells and chains,
 # equivalence of that netlist with the RTL, and the floorplan and scan targets.
