@@ -87,4 +87,4 @@ test-formal: prove-survivors prove-survivors-selftest
 
 # the own checks on small broken inputs
 test-selftests: check-floorplan-selftest check-own-selftest check-over-partitions-selftest \
-	check-spares-selftest check-eco-selftest
+	check-spares-selftest check-eco-selftest check-eco-wiring-selftest
