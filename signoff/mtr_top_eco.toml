@@ -8,9 +8,10 @@ design = "designs/mtr_top_eco.json"
 [vars]
 link_report = "build/signoff/mtr_link_eco/report.json"
 
-# The top's own layout is release 1.2's: make copies its final DEF into the top's folder of
-# release 1.2.1, and the frozen table holds that copy to release 1.2's file in every kind and on
-# every layer. Only the partition inside the merged GDS changes.
+# The top's own layout is release 1.2's. Sign-off refuses to hold a file to itself, so make
+# copies the final DEF into the top's folder of release 1.2.1 behind a comment line, and the
+# frozen table holds the copy to release 1.2's file in every kind and on every layer. Only the
+# partition inside the merged GDS changes.
 [files]
 synth = "build/mtr_top/synth.v"
 def = "build/mtr_top_eco/final.def"
