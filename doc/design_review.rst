@@ -409,10 +409,13 @@ LVS of the reroute were left to the runs.
        that condition as one net, ``u_regs._0247_``, which the change taps
        (specification, section Overflow flag of release 1.2.1).
      - sign-off's equivalence of the changed partition against the
-       resynthesized patched RTL; the patched testbench's ``test=XXX`` (a
-       ``LINK_STATUS`` read in the first cycle after a core reset) and
-       ``test=XXX`` (beside a histogram read) on the patched RTL and the
-       changed final netlist
+       resynthesized patched RTL; the patched testbench's
+       ``test=flag_first_read`` (``LINK_STATUS`` reads from the first cfg
+       cycle after a core reset) and ``test=flag_hist_read`` (beside a
+       histogram read) on the patched RTL and the changed final netlist.
+       The register bridge keeps one access outstanding and masks
+       ``rb_rdata`` with ``rb_ack``, so neither faulty read term of this
+       row can be seen at the top's pins, and only equivalence catches it.
    * - R31
      - medium
      - Built from the registers, the logic takes about 24 two-input gates
