@@ -1,5 +1,7 @@
 ECO_BUILD := $(BUILD)/mtr_link_eco
-ECO_ENV = FLOW_BLOCK=mtr_link FLOW_BUILD=$(ECO_BUILD) FLOW_BASE=$(LINK_BUILD) FLOW_HOOKS=$(PNR_HOOKS)
+# The stage's hooks stand apart from the flow's, whose sums every stage key of release 1.2 holds.
+ECO_HOOKS = $(PNR_HOOKS)/eco
+ECO_ENV = FLOW_BLOCK=mtr_link FLOW_BUILD=$(ECO_BUILD) FLOW_BASE=$(LINK_BUILD) FLOW_HOOKS=$(ECO_HOOKS)
 
 .PHONY: link-metal-eco check-eco-wiring check-eco-wiring-selftest
 
@@ -7,7 +9,7 @@ $(ECO_BUILD)/%: TOOL_THREADS = $(LINK_THREADS)
 
 # release 1.2.1: the metal-only change on release 1.2's final partition of the same build
 $(ECO_BUILD)/metal_eco.key: $(LINK_BUILD)/final.odb $(LINK_BUILD)/final.spef $(LINK_BUILD)/spares.txt \
-		flow/mtr_link/metal_eco.tcl flow/mtr_link/eco_gates.tsv $(LINK_SETUP) FORCE
+		flow/mtr_link/metal_eco.tcl flow/mtr_link/eco_gates.tsv $(LINK_SETUP) $(wildcard $(ECO_HOOKS)/*.tcl) FORCE
 	$(link_key)
 
 $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.def $(ECO_BUILD)/spares.txt &: $(ECO_BUILD)/metal_eco.key

@@ -136,16 +136,17 @@ foreach net [$chip getNets] {
     }
 }
 
-# Changed nets keep to M2 to M4, with M1 inside the pins. A net that lost a pin has wire on it that
-# now touches another net, so it is routed again whole; a branch net keeps its wires, and the
-# router adds the way to its new pin from them.
+# A net that lost a pin has wire on it that now touches another net, so it is routed again
+# whole; a branch net keeps its wires, and the router adds the way to its new pin from them.
+# The hook keeps the changed nets to M2 to M4, with M1 inside the pins.
+set eco_nets [dict keys $changed]
 foreach {name kind} $changed {
     set net [$chip findNet $name]
     if {$kind in {tie moved} && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
-    set_net_routing -layers M2-M4 [get_nets $name]
 }
+run_hook metal_eco_layers
 
 # Every other net is held, and so is the wiring that a branch net has.
 set untouchable {}
@@ -188,10 +189,7 @@ foreach net [$chip getNets] {
     $net setDoNotTouch [expr {$net in $untouchable}]
 }
 
-set faults [check_wiring -verbose]
-if {$faults} {
-    error "$faults wiring faults after the change"
-}
+run_hook metal_eco_routed
 save_stage eco
 check_placement -verbose -report_file_name $build/final_placement.txt
 save_stage final
