@@ -676,7 +676,8 @@ is built from 15 spares of clusters 19 and 21 (specification, section Overflow
 flag of release 1.2.1), and no cell is added, removed, moved or resized.
 
 A chip whose base layers follow release 1.2 takes the change with new masks
-of M1 to M4 and V1 to V3. They differ from release 1.2's only inside the
+of V1, M2, V2, M3, V3 and M4 (M1 is drawn again but its mask is unchanged).
+They differ from release 1.2's only inside the
 partition, in each of its eight placements (``u_link0`` to ``u_link7``), and
 every other mask stays. Nothing of the top's own layout changes: its cells,
 wiring, pins and grid are those of release 1.2, and its GDS is merged again
@@ -689,7 +690,7 @@ with the changed partition.
    * - view
      - release 1.2.1
    * - ``mtr_link/mtr_link.gds``
-     - changed on M1 to M4 and V1 to V3
+     - changed on V1, M2, V2, M3, V3 and M4
    * - ``mtr_top/mtr_top.gds``
      - merged again with the changed partition, the top's own shapes
        unchanged

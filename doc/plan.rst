@@ -1810,9 +1810,10 @@ net. Run 016 changed 28 nets.
    magnified (``make link-eco-picture``)
 
 The tie nets' old pieces and the two of ``u_regs._0264_`` are the only wire
-removed. The changed wires lie on M2 to M4 and their vias, and the vias onto
-the pins carry M1 landings, so the masks of M1 to M4 and V1 to V3 change and
-every other mask stays. Sign-off's frozen check of the changed partition
+removed. The changed wires lie on M2 to M4 and their vias, which land on the
+cells' own M1 pins, so the masks of V1, M2, V2, M3, V3 and M4 change and
+every other mask stays; M1 is drawn again with the same mask (the hand-off
+set's mask comparison). Sign-off's frozen check of the changed partition
 holds V4 and every layer above it, the placement, the base layers, the pins,
 the outline and the clock tree against release 1.2. ``make check-eco-wiring`` compares the wiring with release 1.2's
 net by net, and in run 016 it found the 28 listed nets changed, none on M5 or
