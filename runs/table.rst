@@ -59,6 +59,14 @@ flow's design area, which counts every cell including taps and buffers.
      - 0
      - 0
      - 6,584 um2
+   * - 016 overflow flag, metal-only change on run 015's routed partition
+     - GDS, whole sign-off ``link-016`` (``mtr_link_eco``) from a clean checkout (release)
+     - +82.2 ps
+     - 0
+     - +14.5 ps
+     - 0
+     - 0
+     - 6,584 um2
 
 Run 001's figures are those of global routing, since detailed routing stopped there.
 
@@ -233,6 +241,14 @@ router's markers at the end of detailed routing, and area the flow's design area
      - 0
      - 0
      - 108,714 um2
+   * - 016 top on the partition of the metal-only change, own layout unchanged
+     - GDS merged again, whole sign-off ``top-016`` (``mtr_top_eco``) from a clean checkout (release)
+     - +170.2 ps
+     - 0
+     - +5.1 ps
+     - 0
+     - 0
+     - 108,714 um2
 
 Run 011's whole run ``top-011`` ended in SIGNOFF PASS with 28 checks passed: drop 1.75% VDD
 and 1.69% VSS, top clock skew 28.3 ps, clock-pin slew 41.5 ps, 593.9 mW, 25,306 placed cells
@@ -257,3 +273,9 @@ Run 015 added spare-cell clusters to both levels after global placement (record 
 the partition and 164 at the top, with their flops on the chains. The release runs
 ``link-015`` and ``top-015`` from a clean checkout ended in SIGNOFF PASS with 29 and 30 checks
 passed, after the record of the main figures had been renewed for the spares.
+
+Run 016 made release 1.2.1's overflow flag as a metal-only change on run 015's routed
+partition, with 15 spares of clusters 19 and 21 and 28 changed nets on M2 to M4 (record 016).
+The top's own layout is run 015's. The release runs ``link-016`` and ``top-016`` of the
+configurations ``mtr_link_eco`` and ``mtr_top_eco`` from a clean checkout ended in SIGNOFF PASS,
+with frozen tables against run 015's layouts.
