@@ -93,13 +93,13 @@ eco-layouts: layouts
 
 # flat timing and the memory test on the netlists and parasitics of the two sign-off runs
 ECO_ON_FINAL = FINAL_LINK=$(ECO_FINAL_LINK) FINAL_TOP=$(ECO_FINAL_TOP) CHECKS_BUILD=$(ECO_CHECKS)
-ECO_SIM_TB = $(addprefix $(ECO_SOURCES)/,$(SIM_TB))
+ECO_MBIST_TB = $(addprefix $(ECO_SOURCES)/,$(SIM_TB))
 
 check-eco-flat-timing:
 	$(MAKE) check-flat-timing $(ECO_ON_FINAL)
 
 check-eco-mbist-gates:
-	$(MAKE) check-mbist-gates $(ECO_ON_FINAL) SIM_TB="$(ECO_SIM_TB)"
+	$(MAKE) check-mbist-gates $(ECO_ON_FINAL) SIM_TB="$(ECO_MBIST_TB)"
 
 # scan shift through every chain of the changed partition, alone and under the top's own
 # unchanged netlist, held to release 1.2's chain lists
