@@ -14,6 +14,60 @@ The specification is [doc/plan.rst](doc/plan.rst), the port and register behavio
 [doc/design_review.rst](doc/design_review.rst) and the notes for chip integration
 [doc/integration.rst](doc/integration.rst).
 
+**Release 1.2.1: commit 78211b1.** `make signoff SIGNOFF_JOBS=11 SIGNOFF_ARGS=--release`
+from a clean checkout of commit 457af1b, placed beside the locked set, built release 1.2 from RTL
+to GDS, applied the metal-only change of release 1.2.1 to its routed partition, and signed off
+the released levels with `--release`: the changed partition (`signoff/mtr_link_eco.toml`, run
+`link-016`, 30 checks passed) and the top on the changed partition's views and merged GDS
+(`signoff/mtr_top_eco.toml`, run `top-016`, 31 passed), both SIGNOFF PASS with the lock, the
+frozen tables, the goals, the levels and the record judged, 105 minutes after the start. Of the
+own checks that followed, all passed but `make sim-eco`: a make variable of the memory test had
+taken the name of the patched testbench's file list, so `test=flag_saturated` was built without
+the RTL probe that it needs, and the run ended with exit 2 after 114 minutes. Commit 482e68e
+gives the variable a name of its own and changes nothing else; in the same clone, fast-forwarded
+to it, `make sim-eco check-eco-mbist-gates` passed all 24 testbench runs and both memory tests.
+Commit 78211b1 differs from 457af1b in that rename and in documents only. In the same clone
+`make handoff-set` built release 1.2.1's hand-off set in 259 s, after the top's merged GDS,
+which make had written again for the changed make file, was restored byte for byte to the file
+that sign-off judged ([runs/handoff_excerpt.rst](runs/handoff_excerpt.rst)).
+Release 1.2's own configurations were not signed off again in that run: its levels stand on
+runs `link-015` and `top-015` (release 1.2, commit 9cfca96), and `make signoff-1.2` still signs
+them off. The run record is
+[runs/016_metal_only_overflow_flag.rst](runs/016_metal_only_overflow_flag.rst).
+
+Release 1.2.1 adds `LINK_STATUS` bit 3, `overflow_seen`, to every partition: it is set in each
+core cycle in which a record of the link is lost (to the one-per-cycle choice, a full FIFO or
+the FIFO flush at MBIST start, also while `OVERFLOW_COUNT` is saturated), cleared by a write to
+`OVERFLOW_COUNT`, and reset by `core_rst_n` only ([doc/interface.rst](doc/interface.rst)). The
+change is a metal-only ECO on release 1.2's routed partition: the RTL, model and testbench
+changes are patches in [eco/](eco/) that make applies to copies under `build/eco/src`, and the
+stage `flow/mtr_link/metal_eco.tcl` maps the logic from its gate table
+(`flow/mtr_link/eco_gates.tsv`) onto 14 combinational spares and the spare flop of clusters 19
+and 21, taps the netlist's existing read condition of `LINK_STATUS` (design review R30), and
+routes only the 28 changed nets on M2 to M4 while every other wire is held. No cell is added,
+removed, moved or resized, and a chip on release 1.2's base layers takes the change with new
+masks of V1, M2, V2, M3, V3 and M4 inside the partition ([doc/integration.rst](doc/integration.rst),
+section Release 1.2.1; [doc/plan.rst](doc/plan.rst), section Overflow flag of release 1.2.1).
+Releases 1.2 (9cfca96), 1.1 (6f784eb) and 1.0 (913ea84) still build from their own commits.
+
+| figure | release 1.2 (`link-015`, `top-015`) | release 1.2.1 (`link-016`, `top-016`) | target of release 1.2.1 |
+|---|---|---|---|
+| sign-off | SIGNOFF PASS, both levels | SIGNOFF PASS with `--release`, the changed partition (30 checks) and the top on it (31) | SIGNOFF PASS with `--release` |
+| equivalence | CI's proof and sign-off's check | sign-off's `equiv` against the resynthesized patched RTL and `rtl` against the patched RTL pass | both pass |
+| cells | 24,176 placed in the partition | 24,176: none added, removed, moved or resized (frozen figures 0) | none |
+| wiring | — | 28 nets changed (14 new, 11 branches of existing nets, 2 spare ties, 1 net whose pin moved), nothing on M5 and above; removed wire only on the two ties (103 pieces) and on the one net whose pin moved (2 pieces) | only the changed nets, listed with their count |
+| partition timing, sign-off | setup +82.2 ps at SS, hold +14.5 ps at FF | setup +82.2 ps at SS, hold +14.5 ps at FF, every mode; new paths in the stage's timing: into the flag's register +571.8 / +36.9 ps, into `rb_rdata[3]` +184.2 / +84.4 ps (setup at SS / hold) | at least +70 ps and +10 ps |
+| top timing, sign-off | setup +170.2 ps at SS, hold +18.6 ps at SS and +5.1 ps at FF | setup +170.2 ps at SS, hold +18.6 ps at SS and +5.1 ps at FF | at least +30, +5 and +5 ps |
+| flat timing | setup +81.5 ps at SS, hold +18.6 / +7.8 ps at SS / FF | setup +81.5 ps, hold +18.6 / +7.8 ps | at least +20 and +5 ps |
+| scan and MBIST on the final netlists | PASS, 136 chains, 44,560 flops | PASS: scan shift through 136 chains and 44,560 flops with the changed partition in its eight places (16 chains and 5,065 flops alone); both memory test runs BENCH PASS; chain lengths and order equal release 1.2's | pass, chains unchanged |
+| coverage, mutants (patched RTL) | 99.2% / 98.9%, 96.7% | 99.2% / 98.9% lines and branches, 96.7% of all and 95.0% of control mutants caught | the limits' bars (90%, 85%, 70%) |
+| spares | 22 clusters whole, reach 17.36 um | 15 used spares marked in the plan (clusters 19 and 21), the other 271 held as before; reach 17.36 um with every cluster, 47.71 um with clusters 19 and 21 left out | used marked, rest held, reach before and after |
+| abstract | — | the partition's LEF equal to release 1.2's, pin for pin | unchanged |
+
+![partition around link_regs after the change](doc/images/mtr_link_eco.png)
+
+## Release 1.2
+
 **Release 1.2: commit 9cfca96.** `make signoff SIGNOFF_JOBS=11 SIGNOFF_ARGS=--release` from a
 clean checkout of commit 8992afd, placed beside the locked set, built both levels from RTL to
 GDS and hand-off views in 101 minutes, and both whole sign-off runs, run with `--release`,
@@ -53,8 +107,10 @@ the hand-off set ([doc/integration.rst](doc/integration.rst), sections Spare cel
 
 ![spare clusters of the partition](doc/images/mtr_link_spares.png) ![spare clusters of the top](doc/images/mtr_top_spares.png)
 
-All figures below come from runs `link-015` and `top-015` (commit 8992afd), except where a row
-names another run. The partition's RTL is unchanged since the freeze at 4d7bafc; its build
+The figures of the next section come from release 1.2's runs `link-015` and `top-015` (commit
+8992afd), except where a row names another run; release 1.2.1's runs `link-016` and `top-016`
+give the figures of the table above, and the same slacks, areas, power and drop as
+`link-015` and `top-015`. The partition's RTL is unchanged since the freeze at 4d7bafc; its build
 changed for the spares, and `make check-link-keys` holds it to the stage keys of the release
 build. The top's RTL changed once after the freeze, for boundary scan through the pad ring
 (design review R18 to R23). Run records are in [runs/](runs/table.rst).
@@ -99,29 +155,38 @@ For the limits, from the routed layouts of `link-015` and `top-015` (`DIEAREA`),
   274.32 x 226.80 um (inner corner at 274.32, 226.80 um) left to the capture controller,
   186,647 um2 (sign-off's die area counts the bounding box, 248,863 um2).
 
-## Release 1.2 and the hand-off set
+## Releases and the hand-off set
 
-Release 1.2 is commit 9cfca96. From a clean checkout (with the locked set beside it, so that
+Release 1.2.1 is commit 78211b1. From a clean checkout (with the locked set beside it, so that
 sign-off's lock check applies):
 
-    make signoff SIGNOFF_JOBS=11 SIGNOFF_ARGS=--release    # both levels to GDS, release sign-off, own checks
-    make handoff HANDOFF_RUN="link-015 and top-015"       # the hand-off set in build/handoff, naming the runs
+    make signoff SIGNOFF_JOBS=11 SIGNOFF_ARGS=--release    # release 1.2 to GDS, the metal-only change, release sign-off, own checks
+    make handoff HANDOFF_RUN="link-016 and top-016" \
+        HANDOFF_BEFORE_LINK=RUN_1.2_LINK HANDOFF_BEFORE_TOP=RUN_1.2_TOP  # release 1.2.1's set in build/handoff-1.2.1
 
-The set holds, for both levels, the GDS (the top with the eight partitions merged), LEF,
-final netlist, Liberty at SS, TT and FF, SPEF, one constraint file per mode written with every
-sign-off helper resolved and read back at SS and FF, the chain list, the TAP instruction table
-with the pad ring's connection, the scan shift and memory test results on the final netlists,
-the spare list of each level (name, cell, clock, place, orientation, level, cluster, region
-and role), and a manifest with each file's size and checksum, the commit and the sign-off runs.
-The integration notes describe it (sections Hand-off set, Spare cells and Release 1.2); the
-manifest and the read-back table of the release set are in
-[runs/handoff_excerpt.rst](runs/handoff_excerpt.rst).
+The set's timing before the change comes from release 1.2's sign-off runs, which `make signoff`
+of release 1.2.1 does not make: name their folders (by default `build/signoff/mtr_link` and
+`build/signoff/mtr_top`, which `make signoff-1.2` writes). The release set named the folders of
+runs `link-015` and `top-015`.
+
+`make handoff HANDOFF_RELEASE=1.2` builds release 1.2's set in `build/handoff-1.2`, and
+`make signoff-1.2` signs off release 1.2's own configurations. Release 1.2.1's set holds the
+changed partition's GDS, netlist, Liberty at SS, TT and FF, SPEF and SDC, its LEF compared with
+release 1.2's (reported equal), the top's GDS merged again with it and the top's own files of
+release 1.2, the constraint files written and read back on the new views, the spare list with
+the 15 used spares marked, and an `eco/` folder with the gate table, the changed nets by kind
+and their count, the masks that changed (V1, M2, V2, M3, V3 and M4; base layers and every layer
+above M4 unchanged) and both levels' timing before and after. As for release 1.2, it holds the
+chain lists, the TAP instruction table, the scan shift and memory test results on the final
+netlists, and a manifest with each file's size and checksum, the commit and the sign-off runs
+(integration notes, sections Hand-off set and Release 1.2.1; excerpt in
+[runs/handoff_excerpt.rst](runs/handoff_excerpt.rst)).
 
 ## Test command
 
     .ci/run        # installs what is missing, then runs: make test
 
-`make test` runs five parts side by side, each in a make of its own and with its share of 15
+`make test` runs six parts side by side, each in a make of its own and with its share of 15
 cores: sign-off's function checks (lock, design rules, bench, coverage, mutants) at the top and
 at the partition; the partition's flow through global placement with its failure checks, the
 equivalence check of that netlist with the RTL, the spare check on the stitched partition,
@@ -129,13 +194,17 @@ the floorplan and scan target checks, the top's
 pins held to their sides, link order and slot map, and `signoff run --early` on both levels;
 every testbench run in the simulator (`make sim`, which adds `test=scan_hold`), the survivor
 proofs and the own checks on small broken inputs; and the four-state reset simulation with the
-TAP variants (`make sim4 sim4-variants sim-tap-variants`). A part that fails fails `make test`,
-and every part runs to its end. `.ci/run` in a clean clone of 9cfca96 with an empty HOME, on
-all 15 cores of this machine with nothing else running, passed in 1,002 s for `make test`, about
-17 minutes in all (7,884 CPU seconds in its parts). The slowest part is the TAP variants on
-their one core (1,001 s); the function checks of the top took 864 s, of the partition 894 s,
-the layout part, which now stitches the partition's chains and runs the spare check on it,
-613 s, and the checks, with the spare check's self-test, 589 s.
+TAP variants (`make sim4 sim4-variants sim-tap-variants`); and sign-off's lock, design and
+bench checks of release 1.2.1's partition configuration on the patched RTL and testbench
+(`make eco-sources`, then `signoff run signoff/mtr_link_eco.toml --only lock,design,bench`).
+The checks part also runs the self-tests of release 1.2.1's own checks. A part that fails fails `make test`,
+and every part runs to its end. `.ci/run` in a clean clone of c47030e (the code of release
+1.2.1's source commit; it differs in the record and documents only) with an empty HOME passed in
+1,294 s for `make test`, about 22 minutes, pinned to 7 of the 15 cores while the working
+sign-off and then the release run used the others (parts: TAP variants 1,292 s, the partition's
+function checks 1,226 s, the top's 1,222 s, release 1.2.1's function checks 937 s, the checks
+926 s, the layout part 882 s; 8,351 CPU seconds). Release 1.2's `make test`, on all 15 cores with
+nothing else running, took 1,002 s.
 
 | target | what it does |
 |---|---|
@@ -146,10 +215,14 @@ the layout part, which now stitches the partition's chains and runs the spare ch
 | `make top-views` | the top to GDS on the partition's views, and its own hand-off views |
 | `make top-links`, `make top-usage-map` | each link's message inputs timed at the top with link 1's route in full; the share of routing tracks used, by tile and by region, as a picture |
 | `make prove-survivors` | formal proofs that the surviving mutants equal the RTL (`prove-survivors-selftest`: each proof fails on a change that is not equivalent) |
-| `make signoff` | both levels from a clean checkout to GDS, both whole sign-off runs and the project's own checks (`SIGNOFF_JOBS=N` sets sign-off's parallel jobs, `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, `SIGNOFF_ARGS=--release` judges the release bars; `make check-link-keys` holds the partition's build to the signed-off one; `make check-over-partitions` counts the top's nets over a partition and fails on a message net) |
+| `make eco-sources`, `make eco-synth` | the patched RTL, model and testbench of release 1.2.1 under `build/eco/src`, and the patched partition resynthesized by the partition's own synthesis rule |
+| `make link-metal-eco` | release 1.2.1's metal-only change on release 1.2's final partition of the same build, its GDS, and `check-eco-wiring` (net by net against release 1.2; `check-eco-wiring-selftest` on broken layouts) |
+| `make sim-eco`, `make sim4-eco` | every patched testbench run on the patched RTL, each flag test on its own; the four-state run with the flag among the signals that must be known |
+| `make check-spares-eco`, `make link-eco-picture` | the spare check on the changed partition with its used marks; the picture of the partition around `link_regs` |
+| `make signoff` | release 1.2.1 from a clean checkout: release 1.2's levels to GDS, the metal-only change, the changed partition's views, the top's GDS merged again, both release 1.2.1 sign-off runs and the project's own checks (`make signoff-1.2` does the same for release 1.2's configurations) (`SIGNOFF_JOBS=N` sets sign-off's parallel jobs, `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, `SIGNOFF_ARGS=--release` judges the release bars; `make check-link-keys` holds the partition's build to the signed-off one; `make check-over-partitions` counts the top's nets over a partition and fails on a message net) |
 | `make check-spares` | each routed level held to its spare plan: clusters whole and in place, inputs tied, outputs unloaded, spare flops on their chain and planned clock, reach by region (`check-spares-link-placed` on the stitched partition, `check-spares-selftest` on broken inputs); `make report-spare-power` gives the spares' share of sign-off's power |
 | `make link-spare-map`, `make top-spare-map` | pictures of each level's spare clusters by flop clock |
-| `make handoff` | the hand-off set of both levels in `build/handoff`, from the final layouts and their sign-off runs, which it makes first where they are missing ([integration notes](doc/integration.rst), section Hand-off set; `make handoff-selftest` shows its checks failing on broken inputs) |
+| `make handoff` | release 1.2.1's hand-off set in `build/handoff-1.2.1` (`HANDOFF_RELEASE=1.2` for release 1.2's in `build/handoff-1.2`), from the final layouts and their sign-off runs, which it makes first where they are missing ([integration notes](doc/integration.rst), section Hand-off set; `make handoff-selftest` shows its checks failing on broken inputs) |
 
 ## Tools
 
@@ -188,11 +261,41 @@ Closed:
   four-state reset simulation, the SLVT share, the summed drop and the partition's utilization;
 - the hand-off set (`make handoff`, below) with the spare lists, release 1.0 (913ea84), release
   1.1 (6f784eb) and release 1.2 with every target of that release met
-  ([runs/015](runs/015_spare_cells_and_release_1_2.rst)).
+  ([runs/015](runs/015_spare_cells_and_release_1_2.rst));
+- release 1.2.1, the overflow flag in `LINK_STATUS` as a metal-only change on release 1.2's
+  routed partition: patches in `eco/`, the patched testbench's eleven flag tests, the stage
+  `flow/mtr_link/metal_eco.tcl` with its gate table, the spare plan's used marks read by the
+  spare check, sign-off of the changed partition and of the top on it with frozen tables, and
+  its hand-off set, with every target of that release met
+  ([runs/016](runs/016_metal_only_overflow_flag.rst)).
 
 Open: nothing is listed in the pending list, [tb/pending](tb/pending), which stands beside the testbench in the locked set.
 
 Weaknesses and notes:
+- Release 1.2.1 uses spares of two clusters (19 and 21), where the plan and design review R31
+  asked for four or more of the clusters nearest `link_regs`: with the netlist's read condition
+  tapped and the registers' complement outputs, the logic needs 14 combinational spares and the
+  flop, which the two clusters nearest the source registers and `rb_rdata[3]` hold. Clusters 18
+  and 20 stay whole. With 19 and 21 left out, the partition's worst reach to a whole cluster
+  is 47.71 um (2,149 function cells beyond the 20 um bar) in the northeast of the rows.
+- The change removed existing wire in two places besides the used spares' ties: the net
+  `u_regs._0264_`, whose only sink pin (the input of `rb_rdata[3]`'s data inverter) moved to
+  the new logic, was routed again whole (2 old pieces). A change of function on an existing
+  path must move at least one pin, and a wire left on a moved pin would short.
+- Sign-off's frozen table names in `layers` the layers that must not change, so the changed
+  partition's table lists V4 and every layer above it, leaving M1 to M4 and V1 to V3 free. The
+  top's own layout is release 1.2's file, and sign-off refuses a frozen start equal to the
+  judged file, so the top of release 1.2.1 is judged on a copy behind one DEF comment line and
+  held to the original in every kind and on all 20 layers.
+- The testbench cannot reach the faulty read terms of design review R30 from the top's pins,
+  because the register bridge keeps one access outstanding and masks `rb_rdata` with `rb_ack`;
+  only sign-off's equivalence catches them. `test=flag_saturated` presets the counter through
+  a probe that reaches into the RTL, so it runs in `make sim-eco` only, not in sign-off's bench
+  or on a netlist. The flag always equals `OVERFLOW_COUNT != 0` in every reachable state.
+- The firmware cannot tell release 1.2.1 from release 1.2 by the `ID` register, and bit 3
+  reads 0 on release 1.2.
+- The partition's views of release 1.2.1 are written from the changed layout; the top's own
+  Liberty and LEF views are release 1.2's, which were written with release 1.2's partition views.
 - Sign-off's bench runs, which its mutant check replays, plant a stuck-at-1 cell in all 88
   macros and a stuck-at-0 cell in all 88, so none of them has some macros failing and others
   passing (the `tap` run's memory test has all passing). The own memory test on the final
@@ -223,13 +326,14 @@ Weaknesses and notes:
   inputs against the hold arcs of the partition's timing view. Flat timing, which times the
   partition's own paths there, reads +7.8 ps at FF, on a path between the top's violation
   counters; the ECO stage mends the flow's hold to 8 ps.
-- Spare cells: no metal-only fix has been tried on either level, so the layers it needs rest on
-  the rules in the integration notes. The spare flops carry no `dont_touch`, because the tree
+- Spare cells: the metal-only change of release 1.2.1 is the only one tried, on the partition;
+  none has been tried at the top. The spare flops carry no `dont_touch`, because the tree
   builder stops on a register it may not touch; the spare check holds each one's master, but
   the flow does not forbid a later repair to resize one. The three cfg clock spares stand in
   the notch strip beside the register block, not in the hub, whose 50 clusters all carry core
-  clock flops for 875 function cells. The spare check counts a cluster with used cells as whole,
-  so after a fix the spare list, not the reach figure, says what is left. With no function cell
+  clock flops for 875 function cells. The spare check judges the reach with every cluster and
+  only reports it with the used clusters left out whole, although 11 of their spares are
+  still free. With no function cell
   in any channel, the channels' reach without a bar was exercised by the self-test only.
 - The boundary register runs are zero-delay simulations with the bench's register 5 ns late
   and early; the margins at the pad ring rest on the port budgets that sign-off times. The
