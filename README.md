@@ -198,13 +198,11 @@ TAP variants (`make sim4 sim4-variants sim-tap-variants`); and sign-off's lock, 
 bench checks of release 1.2.1's partition configuration on the patched RTL and testbench
 (`make eco-sources`, then `signoff run signoff/mtr_link_eco.toml --only lock,design,bench`).
 The checks part also runs the self-tests of release 1.2.1's own checks. A part that fails fails `make test`,
-and every part runs to its end. `.ci/run` in a clean clone of c47030e (the code of release
-1.2.1's source commit; it differs in the record and documents only) with an empty HOME passed in
-1,294 s for `make test`, about 22 minutes, pinned to 7 of the 15 cores while the working
-sign-off and then the release run used the others (parts: TAP variants 1,292 s, the partition's
-function checks 1,226 s, the top's 1,222 s, release 1.2.1's function checks 937 s, the checks
-926 s, the layout part 882 s; 8,351 CPU seconds). Release 1.2's `make test`, on all 15 cores with
-nothing else running, took 1,002 s.
+and every part runs to its end. `.ci/run` in a clean clone of dfe1096 with an empty HOME, on
+all 15 cores of this machine with nothing else running, passed in 1,041 s for `make test`, 17
+minutes 21 s in all (9,747 CPU seconds in its parts): TAP variants 1,040 s, the partition's
+function checks 909 s, the top's 868 s, the layout part 619 s, the checks 615 s, and release
+1.2.1's function checks 579 s. Release 1.2's `make test` took 1,002 s.
 
 | target | what it does |
 |---|---|
