@@ -108,10 +108,12 @@ Pins and port budgets
      - north, above each link's partition
    * - ``link_scan_in``, ``link_scan_out`` of links 2 to 7 (bits 127 to 32)
      - south, beside each link's message pins
-   * - ``rec_valid``, ``rec_data``, ``rec_ready``, ``time_in``
-     - notch, west side (the hub's east edge)
-   * - ``reg_*``, ``core_clk``, ``cfg_clk``, ``core_rst_n``, ``cfg_rst_n``
-     - notch, south side, near the inner corner
+   * - ``core_clk``, ``cfg_clk``, ``core_rst_n``, ``cfg_rst_n``,
+       ``rec_valid``, ``rec_ready``, ``rec_data``
+     - notch, west side (the hub's east edge), the clocks and resets nearest
+       the inner corner
+   * - ``time_in``, ``reg_*``
+     - notch, south side
    * - ``tck``, ``tms``, ``tdi``, ``tdo``, ``tdo_en``, ``trst_n``,
        ``bsr_capture``, ``bsr_shift``, ``bsr_update``, ``bsr_extest``,
        ``bsr_tdo``
@@ -423,16 +425,20 @@ MBIST
    quiet when the run starts.
 2. Write ``MBIST_CTRL`` with bit 0 at 1. A change from 0 to 1 starts the
    run.
-3. Wait about 2,010 core cycles, then capture ``MBIST_CTRL`` until bit 1
-   (done) reads 1.
+3. The change of the run bit reaches ``bist_mode`` at the partitions within
+   5 core cycles of the falling ``tck`` edge in Update-DR. A full run holds
+   ``bist_mode`` at 1 for 2,004 core cycles, about 126 ``tck`` cycles at
+   20 ns, and sets done as it ends. Wait that long, then capture
+   ``MBIST_CTRL`` until bit 1 (done) reads 1.
 4. Capture and shift out all 706 bits of ``MBIST_RESULT``. Bit 705 is done,
    bit 704 is pass, and the per-macro results are laid out in the
    specification, section Memory BIST.
 5. Write ``MBIST_CTRL`` with bit 0 at 0, and ``SCAN_CTRL`` with 0.
 
-The partitions run a clear pass after the run and take messages again 128
-core cycles after it ends. Writing bit 0 to 0 during a run, or a TAP reset,
-stops the run, and the clear pass follows in the same way.
+The partitions run a clear pass after the run and take messages again from
+the 129th core cycle after the first cycle in which ``bist_mode`` is 0.
+Writing bit 0 to 0 during a run, or a TAP reset, stops the run, and the clear
+pass follows in the same way.
 
 Scan
 ----

@@ -225,14 +225,16 @@ The requester drives ``reg_req`` high for one ``cfg_clk`` cycle with
 answers with a one-cycle ``reg_ack`` pulse, with ``reg_rdata`` valid in the
 same cycle for a read. ``reg_ack`` follows ``reg_req`` within 20 ``cfg_clk``
 cycles for every address. The requester issues no new ``reg_req`` before
-``reg_ack``, and a ``reg_req`` that comes earlier is ignored. ``reg_rdata``
-has no meaning with the acknowledge of a write.
+``reg_ack``, and a ``reg_req`` that comes earlier is ignored. A ``reg_req``
+in the cycle of ``reg_ack`` is served. ``reg_rdata`` has no meaning with the
+acknowledge of a write.
 
 Accesses to cfg space (0x0000 to 0x00FF) are answered on the cfg side. Every
 other address is core space and crosses to ``core_clk``. While the core is in
 reset, or until ``STATUS.core_ready`` is seen, a core-space access is
-acknowledged at once with ``reg_rdata`` 0 and a write is dropped. Unused
-addresses read 0, and writes to them are acknowledged and have no effect.
+acknowledged in ``cfg_clk`` cycle 2, counted from the cycle of ``reg_req``,
+with ``reg_rdata`` 0, and a write is dropped. Unused addresses read 0, and
+writes to them are acknowledged and have no effect.
 
 
 Registers
@@ -290,8 +292,8 @@ Top registers
      - [31:0]
      - RO
      -
-     - ``time_in[31:0]`` as registered at the port, a few core cycles before
-       the read
+     - ``time_in[31:0]`` at the pins in a core cycle between ``reg_req`` and
+       ``reg_ack``
    * - ``MERGE_BEATS``
      - [31:0]
      - RO
@@ -468,9 +470,12 @@ TAP.
 A change of the run bit from 0 to 1 starts an MBIST run, and a change from 1
 to 0 stops a run in progress. A finished run leaves done set until the next
 run starts, so the run bit must be written 0 before the next run. The result
-layout is given in the specification, section Memory BIST. A run takes about
-2,010 core cycles, which is 126 ``tck`` cycles at 20 ns, and the partitions
-take messages again 128 core cycles after it ends.
+layout is given in the specification, section Memory BIST. A change of the
+run bit reaches ``bist_mode`` at the partitions within 5 core cycles of the
+falling ``tck`` edge in Update-DR. A full run holds ``bist_mode`` at 1 for
+2,004 core cycles, about 126 ``tck`` cycles at 20 ns, and sets done as it ends.
+The partitions take messages again from the 129th core cycle after the first
+cycle in which ``bist_mode`` is 0.
 
 ``hold_links`` reaches the partitions within 5 core cycles of the falling
 ``tck`` edge in Update-DR. From then on every arriving message is dropped
@@ -632,7 +637,8 @@ Where requests meet
        Those checked while the access crosses to the core may use either.
    * - Merge contention
      - Up to two links are served per beat, round-robin from the link after
-       the one served last. The others wait in their input buffers, then in
+       the last one served, which in a beat of two is the later of the two
+       in round-robin order. The others wait in their input buffers, then in
        their partitions' output registers and FIFOs. No record is lost at the
        top.
    * - ``rec_ready`` held at 0
@@ -722,7 +728,7 @@ specification, section Floorplan.
      - 12
      - violations this cycle: [1:0] ``NO_REQUEST``, [3:2]
        ``DUPLICATE_TAG``, [5:4] ``LENGTH_MISMATCH``, [7:6]
-       ``OPCODE_MISMATCH`` (0 to 2 each), [11:8] ``TIMEOUT`` (0 to 10)
+       ``OPCODE_MISMATCH`` (0 to 2 each), [11:8] ``TIMEOUT`` (0 to 8)
    * - ``rb_req``
      - in
      - 1

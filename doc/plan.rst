@@ -614,8 +614,10 @@ MBIST run when ``bist_mode`` falls, the clear pass writes every table row
 invalid in all eight banks and every histogram bin zero, all macros in
 parallel, one row per cycle in ascending order from row 0 for 128 cycles. The
 FIFO pointers are reset with it. Until it ends, and while ``bist_mode`` is 1,
-arriving messages are dropped and counted in ``DROP_COUNT``, no record is made
-and the sweep is off.
+arriving messages are dropped and counted in ``DROP_COUNT`` and no record is
+made. The sweep is off during the clear pass and from the cycle after
+``bist_mode`` reaches the partition. Its read in the cycle in which
+``bist_mode`` arrives moves the pointer, and its result is dropped in CHK.
 ``LINK_STATUS.ready`` is 1 when no clear pass runs and MBIST does not own the
 macros. ``link_hold`` drops messages in the same way without clearing
 ``ready``.
@@ -627,8 +629,9 @@ Top logic
 Record merge
    Each link's record stream enters a two-entry input buffer, so the
    ``rec_ready`` seen by a partition comes from a register. In each cycle the
-   merge takes the head records of up to two links, round-robin starting after
-   the link served last, and packs them into one 128-bit beat. The
+   merge takes the head records of up to two links, round-robin from the link
+   after the last one served, which in a beat of two is the later of the two
+   in round-robin order, and packs them into one 128-bit beat. The
    lower-numbered link goes into bits 63 to 0. A beat with one record has bits
    127 to 64 at 0. A two-beat output buffer keeps ``rec_ready`` on register
    enables only. Records of one link leave in the order they were made.
@@ -899,9 +902,14 @@ macro.
 A run starts on a 0 to 1 update of ``MBIST_CTRL`` bit 0, which reaches the
 core through a synchronizer. It clears the collars, runs the march, waits for
 the pipeline to drain, and shifts each partition's 88-bit result chain into a
-704-bit result register, eight cycles per bit. A run takes about 2,010 core
-cycles (2.5 us) from the synchronized start to done, and the clear pass
-follows. Clearing bit 0, a TAP reset or a core reset stops a run at once,
+704-bit result register, eight cycles per bit. A change of the run bit
+reaches ``bist_mode`` at the partitions within 5 core cycles of the falling
+``tck`` edge in Update-DR. A full run holds ``bist_mode`` at 1 for 2,004 core
+cycles, about 126 ``tck`` cycles at 20 ns (2.5 us), and sets done as it ends:
+4 cycles of setup, 1,280 of march, 16 of drain and 704 of result shift (88
+bits, eight cycles per bit). The clear pass follows, and the partitions take
+messages again from the 129th core cycle after the first cycle in which
+``bist_mode`` is 0. Clearing bit 0, a TAP reset or a core reset stops a run at once,
 ``bist_mode`` falls, and the clear pass runs. Done stays set until the next
 run starts or a core reset.
 
