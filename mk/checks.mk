@@ -232,3 +232,19 @@ report-spare-power:
 	@mkdir -p $(CHECKS_BUILD)
 	python3 scripts/spare_power.py --level mtr_link $(FINAL_LINK)/power/instances.tsv \
 		--level mtr_top $(FINAL_TOP)/power/instances.tsv --report $(CHECKS_BUILD)/spare_power.txt
+
+# mean clock arrival at the top's registers, from which the port budgets count, one corner a
+# session on the sign-off run's netlist and parasitics with the partition's view of the corner
+ARRIVAL_VIEWS ?= $(BUILD)/mtr_link/views
+.PHONY: report-clock-arrival
+report-clock-arrival: TOOL_THREADS = 2
+report-clock-arrival:
+	@mkdir -p $(CHECKS_BUILD)
+	@failed=0; \
+	for corner in SS FF; do \
+	  ARRIVAL_CORNER=$$corner ARRIVAL_NETLIST=$(FINAL_TOP_NETLIST) ARRIVAL_SPEF=$(FINAL_TOP)/parasitics/$$corner.spef \
+	    ARRIVAL_PARTITION_LIB=$(ARRIVAL_VIEWS)/mtr_link_$$corner.lib \
+	    $(PNR_RUN) scripts/clock_arrival.tcl > $(CHECKS_BUILD)/clock_arrival_$$corner.log 2>&1 || failed=1; \
+	  grep '^clock arrival' $(CHECKS_BUILD)/clock_arrival_$$corner.log || failed=1; \
+	done; \
+	exit $$failed
