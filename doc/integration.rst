@@ -122,9 +122,12 @@ Pins and port budgets
      - north, above the hub
 
 The budgets below hold in all four modes at both corners. Each is the delay
-outside the block, counted from the clock at the block's pin, with a minimum
-of 0. Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output drives
-5 fF.
+outside the block, counted from the mean arrival of the clock at the block's
+registers, with a minimum of 0. That arrival is 530 ps after the clock pin at
+SS and 281 ps at FF for ``core_clk``, 571 and 299 ps for ``cfg_clk`` and 248
+and 137 ps for ``tck`` (run ``top-017``), which a neighbour clocked from the
+pin must allow for. Every input is driven by a ``BUFx4_ASAP7_75t_R`` and
+every output drives 5 fF.
 
 .. list-table::
    :header-rows: 1
@@ -179,7 +182,11 @@ centred over each partition, where it meets the partition's M6 supply pins.
 Its share of the static drop is
 2.0% per rail at SS for the top's own grid and 0.4% inside each partition, so
 2.4% in all at the peak workload, which is 3% at 1.25 times that workload.
-Drop outside the bumps is the chip's. SRAM power in the analysis is an
+Over the peak workload (the window of ``test=workload`` named in the
+specification, section Power and drop) the block draws 608.4 mW at SS. The
+top's grid then drops 1.79% on VDD and 1.73% on VSS, and 2.05% and 2.01% with
+the partition's own drop added (runs ``link-017`` and ``top-017``). Drop
+outside the bumps is the chip's. SRAM power in the analysis is an
 estimate (2.0 mW per ``fakeregfile_128x64`` and 1.2 mW per
 ``fakeregfile_64x64``, 156.8 mW for the 88 macros), because the macros have a
 typical view only.

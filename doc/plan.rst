@@ -1958,31 +1958,48 @@ with both histograms of every partition updating in every cycle. The drop is
 judged at the SS corner (0.63 V), where the targets are stated, and the drops
 of the two levels add.
 
+Power and drop are taken over the peak workload alone. Sign-off counts the
+switching activity of ``test=workload`` between the run's figures
+``peak_start_ns`` and ``peak_end_ns``, 1,675 to 9,810 ns in the simulator
+(6,508 core cycles), in which every link carries four messages per cycle and
+both histogram lanes update in every cycle. The reset, the clear pass, the
+first 600 cycles of traffic, the drain and the register reads at the end of
+the run lie outside the window.
+
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 40
+   :widths: 34 14 18 34
 
    * - level
      - share
      - drop at 0.63 V
+     - measured over the window, VDD / VSS
    * - partition (M1 to M6 grid)
      - 0.4%
      - 2.5 mV
+     - 0.256% / 0.282%
    * - top (M8 and M9 from the bumps, down to the partition pins on M6)
      - 2.0%
      - 12.6 mV
+     - 1.794% / 1.732%
    * - sum at the peak workload
      - 2.4%
      - 15.1 mV
+     - 2.050% / 2.014%
    * - at 1.25 times the peak
      - 3.0%
      - 18.9 mV
+     - 2.56% / 2.52%
 
 SRAM power for the drop analysis is taken as 2.0 mW per ``fakeregfile_128x64``
 and 1.2 mW per ``fakeregfile_64x64``, which is 19.6 mW per partition and
 156.8 mW for the 88 macros. Over the estimated partition outline this is
 1.6 W/mm\ :sup:`2` from the SRAMs alone. These figures are estimates, because
-the macros have a typical view only. The M8 and M9 straps run under every bump,
+the macros have a typical view only. Over the window a partition draws
+75.4 mW at SS and the whole block 608.4 mW, of which 68.5 mW a partition is
+SRAM power, because sign-off adds the estimate above to the macro models' own
+power. The measured drops in the table come from the sign-off runs
+``link-017`` and ``top-017``. The M8 and M9 straps run under every bump,
 bumps are modelled as pad-area sources, and the strap widths are set in the
 power grid script from this budget.
 
@@ -2075,9 +2092,12 @@ request.
        banks, printed as ``FIGURE msgs_per_kcycle`` (at least 4,000 per link),
        no drop and no violation, ``RETIRE_COUNT`` and the bins against the
        responses sent, and histogram reads under full load (one lost update
-       per low-word read, the acknowledge bound, the high word). Sign-off
-       simulates this run on the final netlist for the switching activity of
-       its power and drop analysis.
+       per low-word read, the acknowledge bound, the high word). The run
+       prints ``FIGURE peak_start_ns`` where the fill starts, after the first
+       600 cycles of traffic, and ``FIGURE peak_end_ns`` 2,000 cycles after
+       the histogram reads (1,675 and 9,810 ns in the simulator at 1.25 ns).
+       Sign-off simulates this run on the final netlist and takes the
+       switching activity of its power and drop analysis between the two.
    * - ``test=latency``
      - input to record latency of exactly 7 cycles on every link, and two
        links in one cycle sharing one beat with the lower link in [63:0]
