@@ -67,6 +67,14 @@ flow's design area, which counts every cell including taps and buffers.
      - 0
      - 0
      - 6,584 um2
+   * - 017 run 016's layouts, power and drop over the peak workload's window
+     - whole sign-off ``link-017`` (``mtr_link_eco``) and ``link-017-r1.2`` (``mtr_link``) from clean checkouts (release)
+     - +82.2 ps
+     - 0
+     - +14.5 ps
+     - 0
+     - 0
+     - 6,584 um2
 
 Run 001's figures are those of global routing, since detailed routing stopped there.
 
@@ -249,6 +257,14 @@ router's markers at the end of detailed routing, and area the flow's design area
      - 0
      - 0
      - 108,714 um2
+   * - 017 run 016's layouts, power and drop over the peak workload's window
+     - whole sign-off ``top-017`` (``mtr_top_eco``) and ``top-017-r1.2`` (``mtr_top``) from clean checkouts (release)
+     - +170.2 ps
+     - 0
+     - +5.1 ps
+     - 0
+     - 0
+     - 108,714 um2
 
 Run 011's whole run ``top-011`` ended in SIGNOFF PASS with 28 checks passed: drop 1.75% VDD
 and 1.69% VSS, top clock skew 28.3 ps, clock-pin slew 41.5 ps, 593.9 mW, 25,306 placed cells
@@ -279,3 +295,10 @@ partition, with 15 spares of clusters 19 and 21 and 28 changed nets on M2 to M4 
 The top's own layout is run 015's. The release runs ``link-016`` and ``top-016`` of the
 configurations ``mtr_link_eco`` and ``mtr_top_eco`` from a clean checkout ended in SIGNOFF PASS,
 with frozen tables against run 015's layouts.
+
+Run 017 signed off the layouts of runs 015 and 016 again with power and drop over the peak
+workload's window of ``test=workload`` (1,675 to 9,810 ns) instead of the whole run (record
+017). A partition draws 75.44 mW there and the block 608.38 mW; the partition drops 0.282% and
+the top 1.794%, each within its share, so neither grid changed. The release runs
+``link-017``, ``top-017``, ``link-017-r1.2`` and ``top-017-r1.2`` from clean checkouts ended in
+SIGNOFF PASS.
