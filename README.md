@@ -14,26 +14,31 @@ The specification is [doc/plan.rst](doc/plan.rst), the port and register behavio
 [doc/design_review.rst](doc/design_review.rst) and the notes for chip integration
 [doc/integration.rst](doc/integration.rst).
 
-**Release 1.2.1: commit 78211b1.** `make signoff SIGNOFF_JOBS=11 SIGNOFF_ARGS=--release`
-from a clean checkout of commit 457af1b, placed beside the locked set, built release 1.2 from RTL
-to GDS, applied the metal-only change of release 1.2.1 to its routed partition, and signed off
-the released levels with `--release`: the changed partition (`signoff/mtr_link_eco.toml`, run
-`link-016`, 30 checks passed) and the top on the changed partition's views and merged GDS
-(`signoff/mtr_top_eco.toml`, run `top-016`, 31 passed), both SIGNOFF PASS with the lock, the
-frozen tables, the goals, the levels and the record judged, 105 minutes after the start. Of the
-own checks that followed, all passed but `make sim-eco`: a make variable of the memory test had
-taken the name of the patched testbench's file list, so `test=flag_saturated` was built without
-the RTL probe that it needs, and the run ended with exit 2 after 114 minutes. Commit 482e68e
-gives the variable a name of its own and changes nothing else; in the same clone, fast-forwarded
-to it, `make sim-eco check-eco-mbist-gates` passed all 24 testbench runs and both memory tests.
-Commit 78211b1 differs from 457af1b in that rename and in documents only. In the same clone
-`make handoff-set` built release 1.2.1's hand-off set in 259 s, after the top's merged GDS,
-which make had written again for the changed make file, was restored byte for byte to the file
-that sign-off judged ([runs/handoff_excerpt.rst](runs/handoff_excerpt.rst)).
-Release 1.2's own configurations were not signed off again in that run: its levels stand on
-runs `link-015` and `top-015` (release 1.2, commit 9cfca96), and `make signoff-1.2` still signs
-them off. The run record is
-[runs/016_metal_only_overflow_flag.rst](runs/016_metal_only_overflow_flag.rst).
+**Release 1.2.1: commit 78211b1, signed off at commit 01c650a.** The design and layouts are
+those of release 1.2.1. Both levels are signed off with power and static drop taken over the
+peak workload alone, the window of the workload run in which every link carries four messages a
+cycle and both histogram lanes update in every cycle ([doc/plan.rst](doc/plan.rst), section
+Power and drop). `make signoff SIGNOFF_JOBS=7 SIGNOFF_ARGS=--release` from a clean checkout of
+01c650a, placed beside the locked set, builds release 1.2 from RTL to GDS, applies the
+metal-only change of release 1.2.1 to its routed partition, and signs off the changed partition
+(`signoff/mtr_link_eco.toml`, run `link-017`) and the top on the changed partition's views and
+merged GDS (`signoff/mtr_top_eco.toml`, run `top-017`): both SIGNOFF PASS (30 and 31 checks)
+with the lock, the frozen tables, the goals, the levels and the record judged, and every own
+check of release 1.2.1 passed in the same run, 123 minutes in all. `make signoff-1.2
+SIGNOFF_JOBS=7 SIGNOFF_ARGS=--release` in a second clean checkout of the same commit signs off
+release 1.2's own configurations (`signoff/mtr_link.toml` and `signoff/mtr_top.toml`, runs
+`link-017-r1.2` and `top-017-r1.2`): both SIGNOFF PASS (29 and 30 checks), and every own check
+of release 1.2 passed in the same run, 113 minutes in all. The run record is
+[runs/017_power_over_the_peak_window.rst](runs/017_power_over_the_peak_window.rst).
+
+| figure | over the whole workload run (`link-016`, `top-016`) | over the peak workload's window (`link-017`, `top-017`) | limit |
+|---|---|---|---|
+| window | 0 to 47,930 ns | 1,675 to 9,810 ns (`FIGURE peak_start_ns`, `FIGURE peak_end_ns`), 6,508 core cycles | |
+| power of a partition at SS | 73.7 mW | 75.4 mW (68.5 mW of it SRAM) | |
+| power of the block at SS | 594.1 mW | 608.4 mW | |
+| partition drop, VDD / VSS | 0.28% (the worse rail) | 0.256% / 0.282% | 0.4% |
+| top drop, VDD / VSS | 1.75% / 1.69% | 1.794% / 1.732% | 2.0% |
+| sum of both levels | 2.03%, each level's worse rail | 2.050% VDD, 2.014% VSS; 2.076% with each level's worse rail (`make check-targets`) | 2.4% |
 
 Release 1.2.1 adds `LINK_STATUS` bit 3, `overflow_seen`, to every partition: it is set in each
 core cycle in which a record of the link is lost (to the one-per-cycle choice, a full FIFO or
@@ -48,9 +53,12 @@ routes only the 28 changed nets on M2 to M4 while every other wire is held. No c
 removed, moved or resized, and a chip on release 1.2's base layers takes the change with new
 masks of V1, M2, V2, M3, V3 and M4 inside the partition ([doc/integration.rst](doc/integration.rst),
 section Release 1.2.1; [doc/plan.rst](doc/plan.rst), section Overflow flag of release 1.2.1).
-Releases 1.2 (9cfca96), 1.1 (6f784eb) and 1.0 (913ea84) still build from their own commits.
+The hand-off set of release 1.2.1 is built from runs `link-016` and `top-016`, whose timing,
+layout and views equal those of `link-017` and `top-017`
+([runs/handoff_excerpt.rst](runs/handoff_excerpt.rst)). Releases 1.2 (9cfca96), 1.1 (6f784eb)
+and 1.0 (913ea84) still build from their own commits.
 
-| figure | release 1.2 (`link-015`, `top-015`) | release 1.2.1 (`link-016`, `top-016`) | target of release 1.2.1 |
+| figure | release 1.2 (`link-015`, `top-015`) | release 1.2.1 (`link-017`, `top-017`) | target of release 1.2.1 |
 |---|---|---|---|
 | sign-off | SIGNOFF PASS, both levels | SIGNOFF PASS with `--release`, the changed partition (30 checks) and the top on it (31) | SIGNOFF PASS with `--release` |
 | equivalence | CI's proof and sign-off's check | sign-off's `equiv` against the resynthesized patched RTL and `rtl` against the patched RTL pass | both pass |
@@ -68,13 +76,9 @@ Releases 1.2 (9cfca96), 1.1 (6f784eb) and 1.0 (913ea84) still build from their o
 
 ## Release 1.2
 
-**Release 1.2: commit 9cfca96.** `make signoff SIGNOFF_JOBS=11 SIGNOFF_ARGS=--release` from a
-clean checkout of commit 8992afd, placed beside the locked set, built both levels from RTL to
-GDS and hand-off views in 101 minutes, and both whole sign-off runs, run with `--release`,
-ended in SIGNOFF PASS with the lock, the die-area goals and the record judged: `link-015` (29
-checks passed) and `top-015` (30 passed). Every own check passed in the same run, the new
-spare-cell check among them. Commit 9cfca96 differs from 8992afd only in documents and pictures; in the same clone `make handoff` rebuilt nothing and built the hand-off set in 190 s ([runs/handoff_excerpt.rst](runs/handoff_excerpt.rst)). The run record is
-[runs/015_spare_cells_and_release_1_2.rst](runs/015_spare_cells_and_release_1_2.rst).
+**Release 1.2: commit 9cfca96**, signed off in runs `link-015` and `top-015` and again over the
+peak workload's window in runs `link-017-r1.2` and `top-017-r1.2` (SIGNOFF PASS with `--release`, 29 and 30 checks). The run
+record is [runs/015_spare_cells_and_release_1_2.rst](runs/015_spare_cells_and_release_1_2.rst).
 
 Release 1.2 adds spare cells to both levels, so that a chip team can make a small change of
 function in the metal and via layers alone (design review R26 to R29). Every cluster holds two
@@ -103,14 +107,13 @@ the hand-off set ([doc/integration.rst](doc/integration.rst), sections Spare cel
 | the ECO stage's share of the top's setup | 0 ps | 0 ps (+147.5 ps before and after it, flow timing) | at most 10 ps |
 | equivalence | CI's proof and sign-off's check pass | both pass with the spares in the netlists | both pass |
 | message nets over a partition | none | none (64 partition chain wires) | none |
-| power | 593.4 mW | 594.1 mW; spares 0.23 mW (0.04%): 0.017 mW in each partition and 0.098 mW at the top, nearly all in the spare flops' clock pins | reported, with the spares' share |
+| power at SS over the peak workload's window | not measured over the window | 608.4 mW (`top-017-r1.2`); spares 0.23 mW (0.04%): 0.017 mW in each partition and 0.098 mW at the top, nearly all in the spare flops' clock pins | reported, with the spares' share |
 
 ![spare clusters of the partition](doc/images/mtr_link_spares.png) ![spare clusters of the top](doc/images/mtr_top_spares.png)
 
 The figures of the next section come from release 1.2's runs `link-015` and `top-015` (commit
-8992afd), except where a row names another run; release 1.2.1's runs `link-016` and `top-016`
-give the figures of the table above, and the same slacks, areas, power and drop as
-`link-015` and `top-015`. The partition's RTL is unchanged since the freeze at 4d7bafc; its build
+8992afd), except where a row names another run. Release 1.2.1's runs `link-017` and `top-017`
+give the same slacks and areas. The partition's RTL is unchanged since the freeze at 4d7bafc; its build
 changed for the spares, and `make check-link-keys` holds it to the stage keys of the release
 build. The top's RTL changed once after the freeze, for boundary scan through the pad ring
 (design review R18 to R23). Run records are in [runs/](runs/table.rst).
@@ -128,7 +131,7 @@ build. The top's RTL changed once after the freeze, for boundary scan through th
 | clock-pin slew | 60 ps at TT | partition 42.2 ps, top 39.8 ps | `link-015`, `top-015` |
 | partition utilization | 53% at RTL freeze | 53.0% on the placed partition (cells, taps and macros over the core), the function's as at the freeze; 53.21% with the spares | own check `make check-targets`; spare stage report |
 | SLVT share | at most 32% | partition 1.9%, top 2.6% of placed cells | `make check-targets` |
-| static drop | 0.4% partition, 2.0% top, 2.4% in all at the peak workload | partition 0.28%; top 1.75% VDD, 1.69% VSS; sum 2.03% | `link-015`, `top-015`, `make check-targets` |
+| static drop | 0.4% partition, 2.0% top, 2.4% in all at the peak workload | over the peak workload's window (1,675 to 9,810 ns of `test=workload`): partition 0.256% VDD, 0.282% VSS; top 1.794% VDD, 1.732% VSS; sum 2.050% VDD, 2.014% VSS, and 2.076% with each level's worse rail; power 75.4 mW a partition, 608.4 mW in all | `link-017`, `top-017`, `make check-targets` |
 | sustained rate | 4 messages per link per cycle | 4000 per 1,000 cycles (`FIGURE msgs_per_kcycle`) | bench `test=workload` |
 | input to record latency | at most 12 cycles | 7 cycles, asserted | bench `test=latency` |
 | cells, partition | about 26,000 | 18,703 synthesized, 24,176 placed with taps, fill aside (23,890 of the function and 286 spares) | `link-015`, `make check-spares` |
@@ -157,17 +160,19 @@ For the limits, from the routed layouts of `link-015` and `top-015` (`DIEAREA`),
 
 ## Releases and the hand-off set
 
-Release 1.2.1 is commit 78211b1. From a clean checkout (with the locked set beside it, so that
-sign-off's lock check applies):
+Release 1.2.1 is commit 78211b1, signed off over the peak workload's window at 01c650a. From a
+clean checkout (with the locked set beside it, so that sign-off's lock check applies):
 
-    make signoff SIGNOFF_JOBS=11 SIGNOFF_ARGS=--release    # release 1.2 to GDS, the metal-only change, release sign-off, own checks
-    make handoff HANDOFF_RUN="link-016 and top-016" \
+    make signoff SIGNOFF_JOBS=7 SIGNOFF_ARGS=--release     # release 1.2 to GDS, the metal-only change, release sign-off, own checks
+    make handoff HANDOFF_RUN="link-017 and top-017" \
         HANDOFF_BEFORE_LINK=RUN_1.2_LINK HANDOFF_BEFORE_TOP=RUN_1.2_TOP  # release 1.2.1's set in build/handoff-1.2.1
 
 The set's timing before the change comes from release 1.2's sign-off runs, which `make signoff`
 of release 1.2.1 does not make: name their folders (by default `build/signoff/mtr_link` and
-`build/signoff/mtr_top`, which `make signoff-1.2` writes). The release set named the folders of
-runs `link-015` and `top-015`.
+`build/signoff/mtr_top`, which `make signoff-1.2` writes). The set in
+[runs/handoff_excerpt.rst](runs/handoff_excerpt.rst) was built from runs `link-016` and `top-016`
+with runs `link-015` and `top-015` before the change, and its timing and views equal those of
+runs `link-017` and `top-017`.
 
 `make handoff HANDOFF_RELEASE=1.2` builds release 1.2's set in `build/handoff-1.2`, and
 `make signoff-1.2` signs off release 1.2's own configurations. Release 1.2.1's set holds the
@@ -218,6 +223,7 @@ function checks 909 s, the top's 868 s, the layout part 619 s, the checks 615 s,
 | `make sim-eco`, `make sim4-eco` | every patched testbench run on the patched RTL, each flag test on its own; the four-state run with the flag among the signals that must be known |
 | `make check-spares-eco`, `make link-eco-picture` | the spare check on the changed partition with its used marks; the picture of the partition around `link_regs` |
 | `make signoff` | release 1.2.1 from a clean checkout: release 1.2's levels to GDS, the metal-only change, the changed partition's views, the top's GDS merged again, both release 1.2.1 sign-off runs and the project's own checks (`make signoff-1.2` does the same for release 1.2's configurations) (`SIGNOFF_JOBS=N` sets sign-off's parallel jobs, `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, `SIGNOFF_ARGS=--release` judges the release bars; `make check-link-keys` holds the partition's build to the signed-off one; `make check-over-partitions` counts the top's nets over a partition and fails on a message net) |
+| `make report-clock-arrival` | the mean arrival of each clock at the top's registers, from which the port budgets count, at SS and FF on a top sign-off run (`FINAL_TOP` names its folder, `ARRIVAL_VIEWS` the partition's views) |
 | `make check-spares` | each routed level held to its spare plan: clusters whole and in place, inputs tied, outputs unloaded, spare flops on their chain and planned clock, reach by region (`check-spares-link-placed` on the stitched partition, `check-spares-selftest` on broken inputs); `make report-spare-power` gives the spares' share of sign-off's power |
 | `make link-spare-map`, `make top-spare-map` | pictures of each level's spare clusters by flop clock |
 | `make handoff` | release 1.2.1's hand-off set in `build/handoff-1.2.1` (`HANDOFF_RELEASE=1.2` for release 1.2's in `build/handoff-1.2`), from the final layouts and their sign-off runs, which it makes first where they are missing ([integration notes](doc/integration.rst), section Hand-off set; `make handoff-selftest` shows its checks failing on broken inputs) |
@@ -253,8 +259,8 @@ Closed:
   global placement by `flow/lib/spares.tcl` from each level's region table, on the chains and
   held to the plan by `make check-spares` on both routed levels (in `make signoff`) and on the
   stitched partition (in CI), with a self-test in CI;
-- `make signoff` from a clean checkout: both levels to GDS, both whole sign-off runs and the
-  own checks, in 101 minutes on this machine with sign-off at 11 jobs (release 1.2);
+- `make signoff` from a clean checkout: both levels to GDS, the metal-only change, both whole
+  sign-off runs and the own checks (123 minutes for release 1.2.1 at 01c650a on this machine, with sign-off at 7 jobs beside a second release run);
 - flat timing of both levels, the scan shift and MBIST simulations on the final netlists, the
   four-state reset simulation, the SLVT share, the summed drop and the partition's utilization;
 - the hand-off set (`make handoff`, below) with the spare lists, release 1.0 (913ea84), release
@@ -265,7 +271,12 @@ Closed:
   `flow/mtr_link/metal_eco.tcl` with its gate table, the spare plan's used marks read by the
   spare check, sign-off of the changed partition and of the top on it with frozen tables, and
   its hand-off set, with every target of that release met
-  ([runs/016](runs/016_metal_only_overflow_flag.rst)).
+  ([runs/016](runs/016_metal_only_overflow_flag.rst));
+- power and static drop over the peak workload's window at both levels, for release 1.2.1's
+  configurations and release 1.2's, each within its share, so neither grid changed
+  ([runs/017](runs/017_power_over_the_peak_window.rst)), and the documents' gaps against the
+  design (register port, `TIME_LOW`, record merge, MBIST timing, the sweep at MBIST start,
+  `viol_inc`, the notch pins and the port budgets' reference).
 
 Open: nothing is listed in the pending list, [tb/pending](tb/pending), which stands beside the testbench in the locked set.
 
@@ -313,6 +324,10 @@ Weaknesses and notes:
   the macro models' Liberty views already give, so it counts 68.5 mW of SRAM power a partition
   where the specification takes 19.6 mW. The drop figures rest on that larger power, and on
   each partition's current drawn along its centre line, as sign-off models a hardened block.
+- Power and drop are taken over the peak workload's window of a zero-delay simulation, so glitch
+  power is left out (sign-off's note), and the requirements' 1.25 times the peak workload is met
+  through the linear scaling of static drop (2.4% at the peak), not by a run at that load.
+  Releases 1.0 and 1.1 were not signed off over the window.
 - Timing and power of paths through the SRAM macros are estimates: their views are typical only.
 - Link 1's message inputs are the top's longest route, up to about 260 um from the west edge
   with two repeaters in the spine, and are judged against the partition's own setup arcs rather
