@@ -53,10 +53,7 @@ routes only the 28 changed nets on M2 to M4 while every other wire is held. No c
 removed, moved or resized, and a chip on release 1.2's base layers takes the change with new
 masks of V1, M2, V2, M3, V3 and M4 inside the partition ([doc/integration.rst](doc/integration.rst),
 section Release 1.2.1; [doc/plan.rst](doc/plan.rst), section Overflow flag of release 1.2.1).
-The hand-off set of release 1.2.1 is built from runs `link-016` and `top-016`, whose timing,
-layout and views equal those of `link-017` and `top-017`
-([runs/handoff_excerpt.rst](runs/handoff_excerpt.rst)). Releases 1.2 (9cfca96), 1.1 (6f784eb)
-and 1.0 (913ea84) still build from their own commits.
+Releases 1.2 (9cfca96), 1.1 (6f784eb) and 1.0 (913ea84) still build from their own commits.
 
 | figure | release 1.2 (`link-015`, `top-015`) | release 1.2.1 (`link-017`, `top-017`) | target of release 1.2.1 |
 |---|---|---|---|
@@ -171,8 +168,8 @@ The set's timing before the change comes from release 1.2's sign-off runs, which
 of release 1.2.1 does not make: name their folders (by default `build/signoff/mtr_link` and
 `build/signoff/mtr_top`, which `make signoff-1.2` writes). The set in
 [runs/handoff_excerpt.rst](runs/handoff_excerpt.rst) was built from runs `link-016` and `top-016`
-with runs `link-015` and `top-015` before the change, and its timing and views equal those of
-runs `link-017` and `top-017`.
+with runs `link-015` and `top-015` before the change. Runs `link-017` and `top-017` read the
+same slacks, areas and counts as runs `link-016` and `top-016`.
 
 `make handoff HANDOFF_RELEASE=1.2` builds release 1.2's set in `build/handoff-1.2`, and
 `make signoff-1.2` signs off release 1.2's own configurations. Release 1.2.1's set holds the
