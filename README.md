@@ -199,12 +199,12 @@ proofs and the own checks on small broken inputs; and the four-state reset simul
 TAP variants (`make sim4 sim4-variants sim-tap-variants`); and sign-off's lock, design and
 bench checks of release 1.2.1's partition configuration on the patched RTL and testbench
 (`make eco-sources`, then `signoff run signoff/mtr_link_eco.toml --only lock,design,bench`).
-The checks part also runs the self-tests of release 1.2.1's own checks. A part that fails fails `make test`,
-and every part runs to its end. `.ci/run` in a clean clone of dfe1096 with an empty HOME, on
-all 15 cores of this machine with nothing else running, passed in 1,041 s for `make test`, 17
-minutes 21 s in all (9,747 CPU seconds in its parts): TAP variants 1,040 s, the partition's
-function checks 909 s, the top's 868 s, the layout part 619 s, the checks 615 s, and release
-1.2.1's function checks 579 s. Release 1.2's `make test` took 1,002 s.
+The checks part also runs the self-tests of release 1.2.1's own checks. A part that fails
+fails `make test`, and every part runs to its end. `.ci/run` in a clean clone of 9516cb8 with an
+empty HOME, on all 15 cores of this machine with nothing else running, passed in 750 s for
+`make test`, 12 minutes 30 s in all (6,713 CPU seconds in its parts): TAP variants 748 s, the
+top's function checks 727 s, the partition's 645 s, the checks 446 s, the layout part 431 s,
+and release 1.2.1's function checks 425 s.
 
 | target | what it does |
 |---|---|
