@@ -6,8 +6,8 @@ The requirements hold the static drop at the peak workload, all eight links at f
 every histogram updating. Runs 015 and 016 took the switching activity of ``test=workload`` over
 the whole run, 47,930 ns in the simulator, of which only 1,675 to 9,810 ns carries four
 messages on every link with both histogram lanes updating in every cycle. The rest is reset,
-the clear pass, the first 600 cycles of traffic, the drain and about 30,000 cycles of register
-reads without traffic. The workload run now prints ``FIGURE peak_start_ns`` and
+the clear pass, the first 600 cycles of traffic, the drain and the register reads without
+traffic at the end of the run. The workload run now prints ``FIGURE peak_start_ns`` and
 ``FIGURE peak_end_ns`` at the two ends of that window, and both levels' limits take power and
 drop between them (``[power]`` ``from_ns`` and ``to_ns``). The layouts are release 1.2's and
 release 1.2.1's, unchanged.
@@ -64,7 +64,8 @@ those figures moved. The sign-off runs were then made from two clean checkouts o
 beside the locked set, each building release 1.2 and release 1.2.1 from RTL:
 
 - ``make signoff SIGNOFF_JOBS=7 SIGNOFF_ARGS=--release``: runs ``link-017``
-  (``mtr_link_eco``) and ``top-017`` (``mtr_top_eco``), then the own checks of release 1.2.1;
+  (``mtr_link_eco``) and ``top-017`` (``mtr_top_eco``), then the own checks of release 1.2.1,
+  all of which passed in 123 minutes;
 - ``make signoff-1.2 SIGNOFF_JOBS=7 SIGNOFF_ARGS=--release``: runs ``link-017-r1.2``
   (``mtr_link``) and ``top-017-r1.2`` (``mtr_top``), then the own checks of release 1.2, all of
   which passed in 113 minutes.
